@@ -1,0 +1,160 @@
+Design review
+=============
+
+The first plan of the engine was worked through before any design work, with
+concrete cases for area and pin counts, timing budgets, clocks, power and the
+design's own hazards. Each finding below has its failing case, the fix that
+the specification now carries, and the testbench run or flow result that
+covers it. Testbench runs are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A lane with eight multipliers a sample in each evaluator (30 a lane)
+       needs about 347,000 um2 of cells before pipeline registers, intake and
+       finish, and 440,000 to 500,000 um2 in practice. At 60% utilization that
+       is a lane of 866 um, and four lanes in a row need 3,540 um, wider than
+       the largest 1.6:1 outline within 7 mm2 (3,347 um).
+     - The eight lookups of an iteration share one table column and one
+       fraction. Each sample forms only x.v and x.s, template-only column sums
+       are computed at commit, and the Gram matrix, its determinant and the
+       reciprocals follow from the phase alone. The outline range is 3,300 x
+       2,060 to 3,340 x 2,090 um and a lane's cell area is held under
+       384,000 um2.
+     - First synthesis record of the lane in ``runs/`` (cells and area against
+       22,000 cells and 384,000 um2). Every testbench run compares results bit
+       for bit with the reference model, which also shows convergence in four
+       iterations.
+   * - R2
+     - moderate
+     - With six contexts the entry slots free up unevenly (entries four slots
+       apart land on residues 0, 4, 2, 0). With a single staging entry the
+       starting estimate must finish in about 11 cycles, or the engine drops
+       to one pixel in 4.5 to 5.6 cycles, possibly under the 18.4 Mpixel/s
+       that VGA at 30 frames with two frequencies needs.
+     - Two staging entries in the intake. The dispatcher deals in rotation
+       and waits on ``job_ready``.
+     - ``+test=workload`` reports cycles per pixel (at most 4.0). The intake
+       latency is fixed at its maximum of 18 cycles, so the workload run is
+       also the maximum-latency case.
+   * - R3
+     - moderate
+     - Pixel P's fourth amplitude and offset, and the calibration and index
+       read by the finish after cycle 95, come from or land on pixel Q, which
+       entered the same context at cycle 96. Every pixel after a lane's first
+       six gets its neighbour's values.
+     - The fourth update writes nothing back. Phase and amplitude go straight
+       to the finish, and calibration and index are copied to the finish one
+       cycle earlier, in the cycle that the context passes to the intake.
+     - ``+test=workload`` (2,560 distinct pixels, every context reused many
+       times) and ``+test=backpressure``, both bit for bit.
+   * - R4
+     - serious
+     - ``presetn`` alone in mid-row returns enable, row length, frame length
+       and scales to reset values at once. The ``clk`` side samples changing
+       bits (640 read as 512 or 128), about 28 pixels in flight leave with the
+       reset scale, and a template write in flight writes the reset address
+       and data into four running lanes.
+     - ``clk``-side copies of the configuration, loaded when a run starts and
+       reset only by ``rst_n``. Template address and data have no reset and
+       change only with no request outstanding. Configuration and template
+       writes while enabled end with PSLVERR.
+     - ``+test=preset``, ``+test=reset_sweep`` (``presetn`` in each cycle of a
+       template transfer) and ``+test=disable`` (writes while enabled).
+   * - R5
+     - serious
+     - Disable at pixel 300 of a 640-pixel row, set a row length of 320 and
+       enable again. The dispatcher ends the old row after 20 new samples and
+       stays 20 pixels off its calibration, the writer's count of 500 stalls
+       ``sample_ready`` for 844 words, and part of every later frame gets the
+       wrong scale.
+     - A run start clears the pixel count, both buffers' fill state and the
+       collector's row and frame counts. The engine reports IDLE after
+       draining, and the host restarts both streams at a frame start after
+       any disable or single-domain reset.
+     - ``+test=disable``.
+   * - R6
+     - moderate
+     - ``rst_n`` alone leaves ENABLE set, so the engine restarts by itself,
+       misaligned and unreported. A template write during ``rst_n`` raises a
+       request that nothing acknowledges, so APB either stalls through the
+       reset or accepts a transfer into a domain in reset.
+     - The ``clk`` domain's reset is synchronized into ``pclk``. It clears
+       ENABLE, sets CLK_RESET_SEEN, and ends every access that needs the
+       ``clk`` domain with PSLVERR.
+     - ``+test=clkreset`` and ``+test=reset_sweep``.
+   * - R7
+     - moderate
+     - In scan shift the reset synchronizers are scan flops. The first 0
+       shifted into a second stage resets every ``clk`` flop, lanes included,
+       and wipes the chains in mid-shift.
+     - ``test_mode`` passes each reset port straight past its synchronizer,
+       and has no other role.
+     - Scan shift simulation through every chain.
+   * - R8
+     - moderate
+     - At E = 1 the last lookup is at cycle 8 and the first solve ended at
+       cycle 27, past the 24-cycle bound. E = 1 also gives 12.5 Mpixel/s,
+       under the 18.4 Mpixel/s needed, yet it was the fallback for an
+       oversized lane.
+     - E is 2, or 4 if synthesis calls for it, and the RTL rejects values
+       other than 1, 2 and 4. The column-sum formulation ends the phase update
+       at cycle 16 at E = 2.
+     - First synthesis record in ``runs/`` (E and the reason).
+       ``+test=workload`` cycles per pixel.
+   * - R9
+     - minor
+     - A row of one pixel. The buffer release travels through ``cal_ready``,
+       the calibration input register, the writer and back through
+       ``sample_ready`` before the next row is dealt, losing at least one
+       cycle per two such rows.
+     - The no-bubble claim is limited to rows of two pixels or more, and the
+       specification states the cost of a one-pixel row.
+     - ``+test=rows`` (rows of 1 and 2 pixels, cycles per pixel for rows of
+       one).
+   * - R10
+     - minor
+     - Row B's top edge at 1,446.54 um is 4.44 um above a multiple of 6.9 um,
+       row A's 0.84 um. A row pitch of 507 um is not a multiple of 6.9 um, and
+       memory tops 2.5 and 3.6 um off the grid overflowed in routing on this
+       kit.
+     - Read channel of 94.06 um and dispatcher band of 176.36 um, so the row
+       pitch is 510.6 um (74 x 6.9 um).
+     - ``scripts/check_floorplan.py`` in CI, which holds both rows' top edges
+       to the rule.
+   * - R11
+     - minor
+     - With MX only ``dout1``, ``clk1`` and ``addr1[0:1]`` face south.
+       ``addr1[2:6]`` and ``csb1`` are on the east edge and ``addr1[7:8]`` on
+       the north edge, so a read address register in the dispatcher band is
+       400 to 1,000 um from its pins.
+     - Each macro's read address register is placed in the gap east of it.
+     - Placed timing record in ``runs/``, memory address paths.
+   * - R12
+     - minor
+     - At the slow corner a stage leaves about 8.2 ns for logic after
+       uncertainty, clock-to-output, setup and 5% derate, which is six levels
+       of 1.2 ns, not seven. The table read and the normalizer are single-stage
+       rows of about 6 ns.
+     - The loop schedule is derived at six levels and keeps seven spare
+       cycles. The table read and the normalizer are the first rows to split.
+     - Placed timing record in ``runs/`` at the slow corner, worst paths
+       read and recorded.
+
+The review also worked through the following and found them sound: the outline
+(6.80 mm2, 1.602:1) and the pin counts on every edge, the double buffer (640
+words of 64 bits in four macros of 320 words, ports never meeting on one
+macro), MX orientation (``dout1`` south, ``din0`` north), the half-cycle memory
+read with about 3.7 ns before wire, the port budgets (4.7 ns in, 5.7 ns out,
+10.7 ns on APB), clock insertion of about 5 ns against the 6.0 ns cap, the IR
+split given straps with a pitch-to-width ratio of at most about 77, the fixed
+rotation (order kept, no deadlock with result slots reserved) and the
+four-phase template handshake across either reset.

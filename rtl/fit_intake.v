@@ -1,0 +1,222 @@
+// Two staging entries that hold jobs in arrival order and compute their starting estimates.
+module fit_intake (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        job_accept,
+    input  wire [95:0] job_samples,
+    input  wire [63:0] job_cal,
+    input  wire [9:0]  job_pixel,
+    input  wire [15:0] tpl_phase,
+    input  wire [15:0] tpl_gain,
+    input  wire        stage_take,
+    output reg  [1:0]  entries_free,
+    output reg         stage_valid,
+    output wire [95:0] stage_samples,
+    output wire [63:0] stage_cal,
+    output wire [9:0]  stage_pixel,
+    output wire [14:0] stage_sum,
+    output wire [15:0] stage_phase,
+    output wire [15:0] stage_amplitude
+);
+
+    // ENTRY STORAGE
+    reg [95:0] samples   [0:1];
+    reg [63:0] cal       [0:1];
+    reg [9:0]  pixel     [0:1];
+    reg [14:0] sum       [0:1];
+    reg [15:0] amplitude [0:1];
+
+    // ENTRY ORDER
+    reg       write_pointer;
+    reg       read_pointer;
+    reg [1:0] occupied;
+    reg [1:0] finished;
+
+    wire [1:0] amplitude_write;
+    wire [1:0] write_select = {job_accept & write_pointer, job_accept & ~write_pointer};
+    wire [1:0] take_select = {stage_take & read_pointer, stage_take & ~read_pointer};
+    wire [1:0] occupied_next = (occupied & ~take_select) | write_select;
+    wire [1:0] finished_next = (finished & ~take_select & ~write_select) | amplitude_write;
+    wire       read_pointer_next = read_pointer ^ stage_take;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            occupied <= 2'b00;
+            finished <= 2'b00;
+            entries_free <= 2'd2;
+            stage_valid <= 1'b0;
+        end else begin
+            write_pointer <= write_pointer ^ job_accept;
+            read_pointer <= read_pointer_next;
+            occupied <= occupied_next;
+            finished <= finished_next;
+            entries_free <= {~|occupied_next, ^occupied_next};
+            stage_valid <= finished_next[read_pointer_next];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (job_accept) begin
+            samples[write_pointer] <= job_samples;
+            cal[write_pointer] <= job_cal;
+            pixel[write_pointer] <= job_pixel;
+        end
+    end
+
+    // SAMPLE DIFFERENCES AND HALF SUMS
+    reg         front_valid;
+    reg         front_entry;
+    reg         harmonic_valid;
+    reg         harmonic_entry;
+    reg         cordic_valid;
+    reg         cordic_entry;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            front_valid <= 1'b0;
+            harmonic_valid <= 1'b0;
+            cordic_valid <= 1'b0;
+        end else begin
+            front_valid <= job_accept;
+            harmonic_valid <= front_valid;
+            cordic_valid <= harmonic_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        front_entry <= write_pointer;
+        harmonic_entry <= front_entry;
+        cordic_entry <= harmonic_entry;
+    end
+
+    wire [95:0] front_samples = samples[front_entry];
+    wire [13:0] x0 = {2'b00, front_samples[11:0]};
+    wire [13:0] x1 = {2'b00, front_samples[23:12]};
+    wire [13:0] x2 = {2'b00, front_samples[35:24]};
+    wire [13:0] x3 = {2'b00, front_samples[47:36]};
+    wire [13:0] x4 = {2'b00, front_samples[59:48]};
+    wire [13:0] x5 = {2'b00, front_samples[71:60]};
+    wire [13:0] x6 = {2'b00, front_samples[83:72]};
+    wire [13:0] x7 = {2'b00, front_samples[95:84]};
+
+    reg signed [13:0] even_real;
+    reg signed [13:0] even_imaginary;
+    reg signed [13:0] odd_real;
+    reg signed [13:0] odd_imaginary;
+    reg        [13:0] half_low;
+    reg        [13:0] half_high;
+
+    always @(posedge clk) begin
+        even_real <= x0 - x4;
+        even_imaginary <= x2 - x6;
+        odd_real <= x1 - x3 - x5 + x7;
+        odd_imaginary <= x1 + x3 - x5 - x7;
+        half_low <= x0 + x1 + x2 + x3;
+        half_high <= x4 + x5 + x6 + x7;
+    end
+
+    // FIRST HARMONIC IN 1/16 SAMPLE LSB
+    // The odd samples are weighted by 181/256 for the 45 degree twiddles.
+    wire signed [22:0] even_real_wide = {{9{even_real[13]}}, even_real};
+    wire signed [22:0] even_imaginary_wide = {{9{even_imaginary[13]}}, even_imaginary};
+    wire signed [22:0] odd_real_wide = {{9{odd_real[13]}}, odd_real};
+    wire signed [22:0] odd_imaginary_wide = {{9{odd_imaginary[13]}}, odd_imaginary};
+    wire signed [22:0] real_scaled = (even_real_wide <<< 8) + odd_real_wide * 23'sd181;
+    wire signed [22:0] imaginary_scaled = 23'sd0 - (even_imaginary_wide <<< 8) - odd_imaginary_wide * 23'sd181;
+
+    reg signed [19:0] harmonic_real;
+    reg signed [19:0] harmonic_imaginary;
+
+    always @(posedge clk) begin
+        harmonic_real <= 20'(real_scaled >>> 4);
+        harmonic_imaginary <= 20'(imaginary_scaled >>> 4);
+        if (harmonic_valid) begin
+            sum[harmonic_entry] <= {1'b0, half_low} + {1'b0, half_high};
+        end
+    end
+
+    // PHASE AND MAGNITUDE, ONE CORDIC AN ENTRY
+    // The angle starts at minus the template phase, plus half an LSB for rounding.
+    wire [15:0] phase_start = 16'd0 - tpl_phase;
+    wire [17:0] angle_start = {phase_start, 2'b10};
+    wire [1:0]  magnitude_valid;
+    wire [18:0] magnitude0;
+    wire [18:0] magnitude1;
+    wire [15:0] angle0;
+    wire [15:0] angle1;
+
+    fit_cordic u_cordic0 (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .start           (cordic_valid & ~cordic_entry),
+        .start_x         (harmonic_real),
+        .start_y         (harmonic_imaginary),
+        .start_angle     (angle_start),
+        .magnitude_valid (magnitude_valid[0]),
+        .magnitude       (magnitude0),
+        .angle           (angle0)
+    );
+
+    fit_cordic u_cordic1 (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .start           (cordic_valid & cordic_entry),
+        .start_x         (harmonic_real),
+        .start_y         (harmonic_imaginary),
+        .start_angle     (angle_start),
+        .magnitude_valid (magnitude_valid[1]),
+        .magnitude       (magnitude1),
+        .angle           (angle1)
+    );
+
+    // AMPLITUDE PIPELINE
+    // The two entries start at least a cycle apart, so they never meet in this pipeline.
+    reg [1:0] post_valid;
+    reg [1:0] post_entry;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            post_valid <= 2'd0;
+        end else begin
+            post_valid <= {post_valid[0], |magnitude_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        post_entry <= {post_entry[0], magnitude_valid[1]};
+    end
+
+    // magnitude times gain mantissa, in two halves
+    wire [18:0] magnitude_pick = magnitude_valid[1] ? magnitude1 : magnitude0;
+    wire [4:0]  gain_shift = tpl_gain[15:11];
+    wire [11:0] gain_mantissa = {|gain_shift, tpl_gain[10:0]};
+
+    reg [24:0] gain_low;
+    reg [24:0] gain_high;
+    reg [30:0] gain_product;
+
+    wire [31:0] gain_shifted = {gain_product, 1'b0} >> gain_shift;
+
+    always @(posedge clk) begin
+        gain_low <= magnitude_pick * gain_mantissa[5:0];
+        gain_high <= magnitude_pick * gain_mantissa[11:6];
+        gain_product <= {gain_high, 6'd0} + {6'd0, gain_low};
+        if (post_valid[1]) begin
+            amplitude[post_entry[1]] <= |gain_shifted[31:16] ? 16'hFFFF : gain_shifted[15:0];
+        end
+    end
+
+    // The amplitude is written in the cycle of the CORDIC's last iteration, so it also marks the entry finished.
+    assign amplitude_write = {post_valid[1] & post_entry[1], post_valid[1] & ~post_entry[1]};
+
+    // OLDEST ENTRY
+    assign stage_samples = samples[read_pointer];
+    assign stage_cal = cal[read_pointer];
+    assign stage_pixel = pixel[read_pointer];
+    assign stage_sum = sum[read_pointer];
+    assign stage_phase = read_pointer ? angle1 : angle0;
+    assign stage_amplitude = amplitude[read_pointer];
+
+endmodule

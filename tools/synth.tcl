@@ -1,0 +1,50 @@
+set design $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The standard cells come first, since the first Liberty sets the units, and the
+# macros' views last.
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI} -per_port
+
+# SOURCES
+set options [list -top $design]
+foreach box $::env(SYNTH_BLACKBOXES) {
+    lappend options -blackbox $box
+}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend options -parameter $parameter
+}
+read_rtl {*}$options {*}$::env(RTL_FILES)
+
+# REGISTERS
+# Sign-off pairs registers by name with the RTL, so none may be joined, dropped
+# as constant or stored inverted. Instantiated clock gates stay as written.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# CONSTRAINTS
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+# Every flop becomes a scan flop after the floorplan, which costs about 0.2 ns on
+# each register input at the slow corner, so synthesis keeps that much more margin.
+set_clock_uncertainty -setup 0.5 [all_clocks]
+
+# BUILD
+synthesize
+write_netlist $results/synth.v
+
+# REPORTS
+report_results > $reports/synth_results.rpt
+report_cell_usage -flat > $reports/synth_cells.rpt
+report_design_area > $reports/synth_area.rpt
+report_checks -group_path_count 20 > $reports/synth_checks.rpt

@@ -1,0 +1,149 @@
+BUILD ?= build
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_LIB = $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+export PLATFORM_DIR TECH_LEF SC_LEF THREADS
+export FLOW_DIR = $(CURDIR)/flow
+
+# LEVELS
+LANE = $(BUILD)/fit_lane
+TOP = $(BUILD)/itof_top
+LANE_RTL ?= $(wildcard rtl/fit_*.v) rtl/itof_clock_gate.v
+TOP_RTL ?= $(filter-out rtl/fit_lane.v,$(wildcard rtl/itof_*.v)) rtl/fit_lane.v
+LANE_SDC = constraints/fit_lane.sdc
+TOP_SDC = constraints/itof_top_func.sdc
+LANE_PARAMETERS ?=
+LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.lib \
+             $(LANE)/results/fit_lane_ff_n40C_1v95.lib
+COMMON_TCL = $(wildcard flow/common/*.tcl)
+
+LANE_STAGES = floorplan scan pdn global_place stitch place
+TOP_STAGES ?= floorplan pdn
+
+level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
+lane_env = DESIGN_NAME=fit_lane SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
+           LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= $(call level_dirs,fit_lane)
+top_env = DESIGN_NAME=itof_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
+          LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS="$(SRAM_LEF) $(LANE)/results/fit_lane.lef" \
+          ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ss_100C_1v60.lib" $(call level_dirs,itof_top)
+
+.PHONY: all synth lane views top picture early clean-lane clean-top FORCE
+all: lane
+
+# STAMPS
+# A stamp holds the hashes of a step's inputs and is rewritten only when they
+# change, so a step reruns on new content and not on new dates.
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@scripts/hash_inputs.sh $@ $(filter-out FORCE,$^)
+
+# KIT COPIES
+# The SRAM's Liberty limits the slew at its address and mask pins to 0.04 ns,
+# which no cell meets and which stops repair. The run-time copy leaves it out,
+# and sign-off holds those pins to the constraints' limit instead.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(notdir $(SRAM_LIB))
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# SYNTHESIS
+$(LANE)/stamps/synth.hash: $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(LANE)/results/synth.v: $(LANE)/stamps/synth.hash
+	@mkdir -p $(LANE)/results $(LANE)/reports $(LANE)/logs
+	env $(lane_env) RTL_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(LANE_PARAMETERS)" \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(LANE)/logs/synth.log 2>&1 || (tail -20 $(LANE)/logs/synth.log; exit 1)
+	env $(lane_env) openroad -exit -no_splash scripts/count_cells.tcl > $(LANE)/reports/synth_counts.rpt 2>&1
+	@tail -5 $(LANE)/reports/synth_counts.rpt
+
+# The top is timed through the lane's view once the lane is placed, and before
+# that with the lane as a black box whose ports synthesis guesses.
+$(TOP)/stamps/synth.hash: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_LIB) \
+                          $(wildcard $(LANE)/results/fit_lane_ss_100C_1v60.lib)
+$(TOP)/results/synth.v: $(TOP)/stamps/synth.hash
+	@mkdir -p $(TOP)/results $(TOP)/reports $(TOP)/logs
+	env $(top_env) ADDITIONAL_LIBS="$(SRAM_LIB) $(wildcard $(LANE)/results/fit_lane_ss_100C_1v60.lib)" \
+	    ADDITIONAL_LEFS="$(SRAM_LEF)" RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=fit_lane SYNTH_PARAMETERS= \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(TOP)/logs/synth.log 2>&1 || (tail -20 $(TOP)/logs/synth.log; exit 1)
+	env $(top_env) ADDITIONAL_LIBS="$(SRAM_LIB)" ADDITIONAL_LEFS="$(SRAM_LEF)" \
+	    openroad -exit -no_splash scripts/count_cells.tcl > $(TOP)/reports/synth_counts.rpt 2>&1
+	@tail -5 $(TOP)/reports/synth_counts.rpt
+
+synth: $(LANE)/results/synth.v $(TOP)/results/synth.v
+
+# LANE STAGES
+# Each stage reads the previous stage's database and writes its own.
+lane_input_floorplan = $(LANE)/results/synth.v
+lane_input_scan = $(LANE)/results/floorplan.odb
+lane_input_pdn = $(LANE)/results/scan.odb
+lane_input_global_place = $(LANE)/results/pdn.odb
+lane_input_stitch = $(LANE)/results/global_place.odb
+lane_input_place = $(LANE)/results/stitch.odb
+
+define lane_stage
+$(LANE)/stamps/$(1).hash: flow/fit_lane/$(1).tcl $(COMMON_TCL) $(LANE_SDC) $(lane_input_$(1))
+$(LANE)/results/$(1).odb: $(LANE)/stamps/$(1).hash
+	env $(lane_env) $(PNR) flow/fit_lane/$(1).tcl > $(LANE)/logs/$(1).log 2>&1 \
+	    || (tail -20 $(LANE)/logs/$(1).log; exit 1)
+lane-$(1): $(LANE)/results/$(1).odb
+.PHONY: lane-$(1)
+endef
+$(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(stage))))
+
+# LANE VIEWS
+# Each corner's view comes from a session of its own and from the constraints
+# without their driving cell, which would count into every arc.
+$(LANE)/results/fit_lane_views.sdc: $(LANE_SDC)
+	grep -v set_driving_cell $< > $@
+
+$(LANE)/stamps/views.hash: flow/fit_lane/views.tcl $(COMMON_TCL) $(LANE)/results/fit_lane_views.sdc \
+                           $(LANE)/results/place.odb
+$(LANE)/results/fit_lane.lef: $(LANE)/stamps/views.hash
+	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=ss_100C_1v60 \
+	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ss.log 2>&1 || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
+	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=ff_n40C_1v95 LIB_FILES=$(FAST_LIB) \
+	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ff.log 2>&1 || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
+$(LANE)/results/fit_lane_ss_100C_1v60.lib $(LANE)/results/fit_lane_ff_n40C_1v95.lib: $(LANE)/results/fit_lane.lef
+
+lane: $(LANE)/results/place.odb $(LANE_VIEWS)
+views: $(LANE_VIEWS)
+
+# TOP STAGES
+top_input_floorplan = $(TOP)/results/synth.v $(LANE_VIEWS) $(SRAM_LIB)
+top_input_pdn = $(TOP)/results/floorplan.odb
+top_input_place = $(TOP)/results/pdn.odb
+
+define top_stage
+$(TOP)/stamps/$(1).hash: flow/itof_top/$(1).tcl $(wildcard flow/itof_top/load.tcl) $(TOP_SDC) $(top_input_$(1))
+$(TOP)/results/$(1).odb: $(TOP)/stamps/$(1).hash
+	@mkdir -p $(TOP)/results $(TOP)/reports $(TOP)/logs
+	env $(top_env) $(PNR) flow/itof_top/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
+	    || (tail -20 $(TOP)/logs/$(1).log; exit 1)
+top-$(1): $(TOP)/results/$(1).odb
+.PHONY: top-$(1)
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+top: $(TOP)/results/$(lastword $(TOP_STAGES)).odb
+
+# PICTURES AND EARLY SIGN-OFF
+picture: $(LANE)/results/place.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LANE)/results/place.def LAYOUT_LEFS= \
+	    PICTURE=$(LANE)/reports/fit_lane_placed.png openroad -exit -no_splash scripts/layout_picture.tcl \
+	    > $(LANE)/logs/picture.log 2>&1
+
+early: $(LANE)/results/place.odb
+	signoff run signoff/fit_lane.toml --early $(LANE)/results/place.def
+
+clean-lane:
+	rm -rf $(LANE)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,94 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# Both clocks shift the chains at 20 MHz and stay asynchronous to each other.
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $sram
+set_timing_derate -late -cell_delay 1.10 $sram
+
+# TEST CONTROLS
+# Shift mode holds both scan controls high.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# BUDGETS
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# The function ports keep their function budgets, although nothing is captured
+# from them while the chains shift.
+
+# SAMPLE STREAM
+set_input_delay {*}$core -max 5.0 [get_ports {sample_valid sample_data[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {sample_valid sample_data[*]}]
+set_output_delay {*}$core -max 4.0 [get_ports sample_ready]
+set_output_delay {*}$core -min 0.0 [get_ports sample_ready]
+
+# CALIBRATION STREAM
+set_input_delay {*}$core -max 4.5 [get_ports {cal_valid cal_data[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {cal_valid cal_data[*]}]
+set_output_delay {*}$core -max 4.0 [get_ports cal_ready]
+set_output_delay {*}$core -min 0.0 [get_ports cal_ready]
+
+# RESULT STREAM
+set_output_delay {*}$core -max 4.0 [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {result_valid result_data[*]}]
+set_input_delay {*}$core -max 5.0 [get_ports result_ready]
+set_input_delay {*}$core -min 0.0 [get_ports result_ready]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 9.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 9.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# SCAN
+# Chain 0 runs on pclk and the others on clk.
+set_input_delay {*}$apb -max 20.0 [get_ports scan_in[0]]
+set_input_delay {*}$apb -min 0.0 [get_ports scan_in[0]]
+set_output_delay {*}$apb -max 20.0 [get_ports scan_out[0]]
+set_output_delay {*}$apb -min 0.0 [get_ports scan_out[0]]
+set core_scan_inputs [get_ports {scan_en test_mode}]
+set core_scan_outputs {}
+for {set chain 1} {$chain < 20} {incr chain} {
+    lappend core_scan_inputs [get_ports scan_in[$chain]]
+    lappend core_scan_outputs [get_ports scan_out[$chain]]
+}
+set_input_delay {*}$core -max 20.0 $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max 20.0 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+
+# RESETS
+# Both resets are asserted asynchronously and released through a synchronizer, so
+# their paths get a bound on delay instead of a port budget.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Assertion may come at any time, so it has no hold or removal check.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# clk and pclk are asynchronous. Every crossing ends on a synchronizer or on a
+# handshake register whose data is held, so its delay is bounded to one clk period.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The same bound holds from pclk to clk.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# A crossing is sampled at an unrelated edge, so it has no hold check.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# The same holds from pclk to clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

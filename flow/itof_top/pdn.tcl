@@ -1,0 +1,34 @@
+set checkpoint floorplan
+source $::env(FLOW_DIR)/common/load.tcl
+run_hook pdn
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|VDD|vccd1)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB|VSS|vssd1)$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Every met5 strap runs out to both the west and the east edge, where the
+# supply is fed, so no strap hangs from one end only.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# LANES AND SRAMS
+# Both have their supply on met4 (the lanes' straps, the SRAMs' ring sides),
+# which the met5 straps cross and join.
+define_pdn_grid -name lanes -macro -cells {^fit_lane$} -halo 2.0 -grid_over_boundary
+add_pdn_connect -grid lanes -layers {met4 met5}
+define_pdn_grid -name srams -macro -cells {^sky130_sram_2kbyte_1rw1r_32x512_8$} -halo 2.0 -grid_over_boundary
+add_pdn_connect -grid srams -layers {met4 met5}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# CHECKPOINT
+save_checkpoint pdn

@@ -1,0 +1,26 @@
+set checkpoint global_place
+source $::env(FLOW_DIR)/common/load.tcl
+run_hook place
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+
+# The annealer stretches a few nets past their slew limit, so they are
+# repaired once more behind it.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# PLACED TIMING
+estimate_parasitics -placement
+report_stage place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.rpt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+save_checkpoint place

@@ -80,10 +80,6 @@ def normalize16(value):
 class Column:
     __slots__ = ("sum_value", "sum_slope", "p", "q", "r", "m11", "m12", "m22", "exponent", "degenerate")
 
-    def words(self):
-        return [self.sum_value, self.sum_slope, self.p, self.q, self.r,
-                self.m11, self.m12, self.m22, self.exponent]
-
 
 def column_constants(values, slopes, column):
     entries = [column + 8 * m for m in range(8)]

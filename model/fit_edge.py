@@ -138,8 +138,8 @@ def template_harmonic_cycles(values):
     """Cycles from the commit of entry 0 to the first cycle with the new results, for an unbroken stream."""
     real, imaginary = template_accumulate(values)
     if real == 0 and imaginary == 0:
-        return 68
-    return 95 + abs(template_normalize(real, imaginary)[2])
+        return 66
+    return 93 + abs(template_normalize(real, imaginary)[2])
 
 
 # INTAKE

@@ -27,7 +27,6 @@ module fit_context #(
 
     // issue read
     input  wire [INDEX_BITS-1:0] issue_index,
-    output wire                  issue_valid,
     output wire [95:0]           issue_samples,
     output wire [14:0]           issue_sum,
     output wire [15:0]           issue_phase,
@@ -51,10 +50,14 @@ module fit_context #(
     output wire [9:0]            finish_pixel
 );
 
+    localparam SLOTS = 1 << INDEX_BITS;
+
     // Job word: {sum, pixel, cal, samples}. State word: {iteration, amplitude, phase}.
-    wire [184:0] job_word [0:CONTEXTS-1];
-    wire [33:0]  state_word [0:CONTEXTS-1];
+    // Read ports cover every index value, so unused indexes read zero.
+    wire [184:0]        job_word [0:SLOTS-1];
+    wire [33:0]         state_word [0:SLOTS-1];
     reg  [CONTEXTS-1:0] valid;
+    wire [SLOTS-1:0]    valid_word = SLOTS'(valid);
 
     genvar n;
     generate
@@ -102,10 +105,14 @@ module fit_context #(
             assign job_word[n] = job;
             assign state_word[n] = state;
         end
+
+        for (n = CONTEXTS; n < SLOTS; n = n + 1) begin : g_unused
+            assign job_word[n] = 185'd0;
+            assign state_word[n] = 34'd0;
+        end
     endgenerate
 
     // READ PORTS
-    assign issue_valid = valid[issue_index];
     assign issue_samples = job_word[issue_index][95:0];
     assign issue_sum = job_word[issue_index][184:170];
     assign issue_phase = state_word[issue_index][15:0];
@@ -114,7 +121,7 @@ module fit_context #(
     assign late_amplitude = state_word[late_index][31:16];
     assign late_column = state_word[late_index][12:10];
 
-    assign back_valid = valid[back_index];
+    assign back_valid = valid_word[back_index];
     assign back_phase = state_word[back_index][15:0];
     assign back_amplitude = state_word[back_index][31:16];
     assign back_iteration = state_word[back_index][33:32];

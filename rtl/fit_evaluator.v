@@ -28,13 +28,12 @@ module fit_evaluator (
         .A_WIDTH   (16),
         .B_WIDTH   (13),
         .SPLIT     (6),
-        .ADD_WIDTH (1),
+        .DROP      (0),
         .OUT_WIDTH (28)
     ) u_value (
         .clk     (clk),
         .a       (value),
         .b       (x_signed),
-        .addend  (1'b0),
         .product (product_value)
     );
 
@@ -42,13 +41,12 @@ module fit_evaluator (
         .A_WIDTH   (16),
         .B_WIDTH   (13),
         .SPLIT     (6),
-        .ADD_WIDTH (1),
+        .DROP      (0),
         .OUT_WIDTH (28)
     ) u_slope (
         .clk     (clk),
         .a       (slope),
         .b       (x_signed),
-        .addend  (1'b0),
         .product (product_slope)
     );
 

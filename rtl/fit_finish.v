@@ -17,6 +17,9 @@ module fit_finish (
     // VALID PIPELINE
     reg [3:0] stage_valid;
 
+    wire first_step = stage_valid[0];
+    wire second_step = stage_valid[1];
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= 4'd0;
@@ -52,8 +55,23 @@ module fit_finish (
         end
     end
 
-    // TABLE LOOKUP AND GAIN HALVES
-    // 8 x phase modulo one turn is phase[12:0], so the table index is phase[12:7].
+    // SECOND-STEP OPERANDS
+    // The next fin_load may replace the calibration during the second step, so its second half is kept here.
+    reg signed [15:0] sine_weight_held;
+    reg        [7:0]  gain_high_held;
+    reg        [9:0]  pixel_held;
+
+    always @(posedge clk) begin
+        if (first_step) begin
+            sine_weight_held <= sine_weight;
+            gain_high_held <= gain[15:8];
+            pixel_held <= pixel;
+        end
+    end
+
+    // CORRECTION AND GAIN, TWO STEPS ON ONE MULTIPLIER EACH
+    // 8 x phase modulo one turn is phase[12:7], so that is the table index.
+    // The phase and offset enter above bit 14 of the correction sum, which wraps with the phase.
     wire signed [15:0] table_cosine;
     wire signed [15:0] table_sine;
 
@@ -63,74 +81,33 @@ module fit_finish (
         .sine   (table_sine)
     );
 
-    reg signed [15:0] cosine;
-    reg signed [15:0] sine;
-    reg        [15:0] phase_base;
-    reg        [23:0] gain_low_product;
-    reg        [23:0] gain_high_product;
-    reg signed [15:0] cosine_weight_2;
-    reg signed [15:0] sine_weight_2;
-    reg        [9:0]  pixel_2;
+    reg [29:0] correction;
+    reg [23:6] gain_sum;
+
+    wire signed [15:0] weight = second_step ? sine_weight_held : cosine_weight;
+    wire signed [15:0] harmonic = second_step ? table_sine : table_cosine;
+    wire signed [29:0] correction_product = 30'(weight * harmonic);
+    wire        [15:0] phase_base = phase + phase_offset;
+    wire        [29:0] correction_base = second_step ? correction : {phase_base, 14'd0};
+    wire        [7:0]  gain_part = second_step ? gain_high_held : gain[7:0];
+    wire        [23:0] gain_product = amplitude * gain_part;
+    wire        [23:0] gain_base = second_step ? {8'd0, gain_sum[23:8]} : 24'd0;
+    wire        [17:0] gain_total = 18'((gain_base + gain_product) >> 6);
 
     always @(posedge clk) begin
-        cosine <= table_cosine;
-        sine <= table_sine;
-        phase_base <= phase + phase_offset;
-        gain_low_product <= amplitude * gain[7:0];
-        gain_high_product <= amplitude * gain[15:8];
-        cosine_weight_2 <= cosine_weight;
-        sine_weight_2 <= sine_weight;
-        pixel_2 <= pixel;
-    end
-
-    // CORRECTION HALVES AND AMPLITUDE
-    wire signed [8:0]  cosine_low = {1'b0, cosine[7:0]};
-    wire signed [7:0]  cosine_high = cosine[15:8];
-    wire signed [8:0]  sine_low = {1'b0, sine[7:0]};
-    wire signed [7:0]  sine_high = sine[15:8];
-    wire        [17:0] gain_scaled = 18'(({gain_high_product, 8'd0} + {8'd0, gain_low_product}) >> 14);
-
-    reg signed [24:0] cosine_low_product;
-    reg signed [23:0] cosine_high_product;
-    reg signed [24:0] sine_low_product;
-    reg signed [23:0] sine_high_product;
-    reg        [15:0] amplitude_3;
-    reg        [15:0] phase_base_3;
-    reg        [9:0]  pixel_3;
-
-    always @(posedge clk) begin
-        cosine_low_product <= cosine_weight_2 * cosine_low;
-        cosine_high_product <= cosine_weight_2 * cosine_high;
-        sine_low_product <= sine_weight_2 * sine_low;
-        sine_high_product <= sine_weight_2 * sine_high;
-        amplitude_3 <= (|gain_scaled[17:16]) ? 16'hFFFF : gain_scaled[15:0];
-        phase_base_3 <= phase_base;
-        pixel_3 <= pixel_2;
-    end
-
-    // CORRECTION SUM
-    // The shifted sum is taken modulo 2^16, which the phase addition wraps anyway.
-    wire [31:0] cosine_term = {cosine_high_product, 8'd0} + 32'(cosine_low_product);
-    wire [31:0] sine_term = {sine_high_product, 8'd0} + 32'(sine_low_product);
-    wire [15:0] correction_sum = 16'((cosine_term + sine_term) >> 14);
-
-    reg [15:0] correction;
-    reg [15:0] amplitude_4;
-    reg [15:0] phase_base_4;
-    reg [9:0]  pixel_4;
-
-    always @(posedge clk) begin
-        correction <= correction_sum;
-        amplitude_4 <= amplitude_3;
-        phase_base_4 <= phase_base_3;
-        pixel_4 <= pixel_3;
+        if (first_step | second_step) begin
+            correction <= correction_base + correction_product;
+            gain_sum <= gain_total;
+        end
     end
 
     // OUTPUT
     always @(posedge clk) begin
-        out_phase <= phase_base_4 + correction;
-        out_amplitude <= amplitude_4;
-        out_pixel <= pixel_4;
+        if (stage_valid[2]) begin
+            out_phase <= correction[29:14];
+            out_amplitude <= (|gain_sum[23:22]) ? 16'hFFFF : gain_sum[21:6];
+            out_pixel <= pixel_held;
+        end
     end
 
 endmodule

@@ -32,11 +32,11 @@ module fit_intake (
     reg [1:0] occupied;
     reg [1:0] finished;
 
-    wire [1:0] amplitude_write;
+    wire [1:0] entry_done;
     wire [1:0] write_select = {job_accept & write_pointer, job_accept & ~write_pointer};
     wire [1:0] take_select = {stage_take & read_pointer, stage_take & ~read_pointer};
     wire [1:0] occupied_next = (occupied & ~take_select) | write_select;
-    wire [1:0] finished_next = (finished & ~take_select & ~write_select) | amplitude_write;
+    wire [1:0] finished_next = (finished & ~take_select & ~write_select) | entry_done;
     wire       read_pointer_next = read_pointer ^ stage_take;
 
     always @(posedge clk or negedge rst_n) begin
@@ -65,13 +65,14 @@ module fit_intake (
         end
     end
 
-    // SAMPLE DIFFERENCES AND HALF SUMS
-    reg         front_valid;
-    reg         front_entry;
-    reg         harmonic_valid;
-    reg         harmonic_entry;
-    reg         cordic_valid;
-    reg         cordic_entry;
+    // ENTRY PIPELINE
+    // The entry waits a cycle before its first harmonic is formed, which keeps the latency at 18.
+    reg front_valid;
+    reg front_entry;
+    reg harmonic_valid;
+    reg harmonic_entry;
+    reg cordic_valid;
+    reg cordic_entry;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -91,33 +92,22 @@ module fit_intake (
         cordic_entry <= harmonic_entry;
     end
 
-    wire [95:0] front_samples = samples[front_entry];
-    wire [13:0] x0 = {2'b00, front_samples[11:0]};
-    wire [13:0] x1 = {2'b00, front_samples[23:12]};
-    wire [13:0] x2 = {2'b00, front_samples[35:24]};
-    wire [13:0] x3 = {2'b00, front_samples[47:36]};
-    wire [13:0] x4 = {2'b00, front_samples[59:48]};
-    wire [13:0] x5 = {2'b00, front_samples[71:60]};
-    wire [13:0] x6 = {2'b00, front_samples[83:72]};
-    wire [13:0] x7 = {2'b00, front_samples[95:84]};
+    // FIRST HARMONIC IN 1/16 SAMPLE LSB, AND SAMPLE SUM
+    wire [95:0] harmonic_samples = samples[harmonic_entry];
+    wire [14:0] x0 = {3'b000, harmonic_samples[11:0]};
+    wire [14:0] x1 = {3'b000, harmonic_samples[23:12]};
+    wire [14:0] x2 = {3'b000, harmonic_samples[35:24]};
+    wire [14:0] x3 = {3'b000, harmonic_samples[47:36]};
+    wire [14:0] x4 = {3'b000, harmonic_samples[59:48]};
+    wire [14:0] x5 = {3'b000, harmonic_samples[71:60]};
+    wire [14:0] x6 = {3'b000, harmonic_samples[83:72]};
+    wire [14:0] x7 = {3'b000, harmonic_samples[95:84]};
 
-    reg signed [13:0] even_real;
-    reg signed [13:0] even_imaginary;
-    reg signed [13:0] odd_real;
-    reg signed [13:0] odd_imaginary;
-    reg        [13:0] half_low;
-    reg        [13:0] half_high;
+    wire signed [13:0] even_real = 14'(x0 - x4);
+    wire signed [13:0] even_imaginary = 14'(x2 - x6);
+    wire signed [13:0] odd_real = 14'(x1 - x3 - x5 + x7);
+    wire signed [13:0] odd_imaginary = 14'(x1 + x3 - x5 - x7);
 
-    always @(posedge clk) begin
-        even_real <= x0 - x4;
-        even_imaginary <= x2 - x6;
-        odd_real <= x1 - x3 - x5 + x7;
-        odd_imaginary <= x1 + x3 - x5 - x7;
-        half_low <= x0 + x1 + x2 + x3;
-        half_high <= x4 + x5 + x6 + x7;
-    end
-
-    // FIRST HARMONIC IN 1/16 SAMPLE LSB
     // The odd samples are weighted by 181/256 for the 45 degree twiddles.
     wire signed [22:0] even_real_wide = {{9{even_real[13]}}, even_real};
     wire signed [22:0] even_imaginary_wide = {{9{even_imaginary[13]}}, even_imaginary};
@@ -133,7 +123,7 @@ module fit_intake (
         harmonic_real <= 20'(real_scaled >>> 4);
         harmonic_imaginary <= 20'(imaginary_scaled >>> 4);
         if (harmonic_valid) begin
-            sum[harmonic_entry] <= {1'b0, half_low} + {1'b0, half_high};
+            sum[harmonic_entry] <= x0 + x1 + x2 + x3 + x4 + x5 + x6 + x7;
         end
     end
 
@@ -188,28 +178,24 @@ module fit_intake (
         post_entry <= {post_entry[0], magnitude_valid[1]};
     end
 
-    // magnitude times gain mantissa, in two halves
+    // magnitude times gain mantissa, then the shift and saturation
     wire [18:0] magnitude_pick = magnitude_valid[1] ? magnitude1 : magnitude0;
     wire [4:0]  gain_shift = tpl_gain[15:11];
     wire [11:0] gain_mantissa = {|gain_shift, tpl_gain[10:0]};
 
-    reg [24:0] gain_low;
-    reg [24:0] gain_high;
     reg [30:0] gain_product;
 
     wire [31:0] gain_shifted = {gain_product, 1'b0} >> gain_shift;
 
     always @(posedge clk) begin
-        gain_low <= magnitude_pick * gain_mantissa[5:0];
-        gain_high <= magnitude_pick * gain_mantissa[11:6];
-        gain_product <= {gain_high, 6'd0} + {6'd0, gain_low};
-        if (post_valid[1]) begin
-            amplitude[post_entry[1]] <= |gain_shifted[31:16] ? 16'hFFFF : gain_shifted[15:0];
+        gain_product <= magnitude_pick * gain_mantissa;
+        if (post_valid[0]) begin
+            amplitude[post_entry[0]] <= |gain_shifted[31:16] ? 16'hFFFF : gain_shifted[15:0];
         end
     end
 
-    // The amplitude is written in the cycle of the CORDIC's last iteration, so it also marks the entry finished.
-    assign amplitude_write = {post_valid[1] & post_entry[1], post_valid[1] & ~post_entry[1]};
+    // An entry is finished in the cycle of its CORDIC's last iteration, a cycle after its amplitude.
+    assign entry_done = {post_valid[1] & post_entry[1], post_valid[1] & ~post_entry[1]};
 
     // OLDEST ENTRY
     assign stage_samples = samples[read_pointer];

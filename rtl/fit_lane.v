@@ -24,16 +24,19 @@ module fit_lane #(
     output wire [9:0]  res_pixel,
 
     input  wire        scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        test_mode,
     input  wire [3:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [3:0]  scan_out
 );
 
     localparam CYCLES = 8 / EVALUATORS;
     localparam CONTEXTS = 3 * EVALUATORS;
-    localparam INDEX_BITS = (CONTEXTS > 8) ? 4 : 3;
+    localparam INDEX_BITS = (CONTEXTS > 8) ? 4 : (CONTEXTS > 4) ? 3 : 2;
     localparam STEP_BITS = (CYCLES > 4) ? 3 : (CYCLES > 2) ? 2 : 1;
-    localparam RESULT_DEPTH = CONTEXTS + 4;
+    localparam RESULT_DEPTH = 4 * EVALUATORS;
+    localparam POINTER_BITS = (EVALUATORS == 4) ? 4 : (EVALUATORS == 2) ? 3 : 2;
 
     // Only 1, 2 and 4 evaluators divide the eight samples and the 24-cycle loop evenly.
     generate
@@ -46,7 +49,6 @@ module fit_lane #(
     assign scan_out = 4'b0000;
 
     // SCHEDULER
-    wire [4:0]            loop_cycle;
     wire [STEP_BITS-1:0]  slot_cycle;
     wire                  odd_cycle;
     wire                  issue_load;
@@ -68,7 +70,6 @@ module fit_lane #(
     ) u_scheduler (
         .clk              (clk),
         .rst_n            (rst_n),
-        .loop_cycle       (loop_cycle),
         .slot_cycle       (slot_cycle),
         .odd_cycle        (odd_cycle),
         .issue_load       (issue_load),
@@ -130,8 +131,10 @@ module fit_lane #(
 
     wire [2:0]           commit_row = commit_read[5:3];
     wire [2:0]           table_column = commit_busy ? commit_read[2:0] : issue_phase[12:10];
-    wire [STEP_BITS-1:0] table_step = commit_busy ? STEP_BITS'(commit_row % CYCLES) : slot_cycle;
-    wire [31:0]          commit_entry = table_entries[32*(commit_row / CYCLES) +: 32];
+    wire [STEP_BITS-1:0] table_step = commit_busy ? commit_row[STEP_BITS-1:0] : slot_cycle;
+    wire [2:0]           commit_port = commit_row >> STEP_BITS;
+    wire [255:0]         commit_choices = 256'(table_entries);
+    wire [31:0]          commit_entry = commit_choices[32*commit_port +: 32];
 
     fit_table #(
         .EVALUATORS (EVALUATORS),
@@ -216,7 +219,6 @@ module fit_lane #(
     wire [15:0]           update_phase;
     wire [15:0]           update_amplitude;
     reg  [1:0]            back_iteration_held;
-    wire                  context_valid;
     wire [95:0]           context_samples;
     wire [14:0]           context_sum;
     wire [15:0]           context_phase;
@@ -252,7 +254,6 @@ module fit_lane #(
         .update_amplitude (update_amplitude),
         .update_iteration (back_iteration_held + 2'd1),
         .issue_index      (issue_index),
-        .issue_valid      (context_valid),
         .issue_samples    (context_samples),
         .issue_sum        (context_sum),
         .issue_phase      (context_phase),
@@ -347,7 +348,7 @@ module fit_lane #(
         .hold_k1        (hold_k1),
         .hold_k2        (hold_k2),
         .hold_rho       (hold_rho),
-        .phase          (issue_phase),
+        .fraction       (issue_phase[9:0]),
         .amplitude      (issue_amplitude),
         .sample_sum     (issue_sum),
         .sum_value      (issue_sum_value),
@@ -438,8 +439,9 @@ module fit_lane #(
 
     // RESULT BUFFER
     fit_result_buffer #(
-        .DEPTH      (RESULT_DEPTH),
-        .COUNT_BITS (5)
+        .DEPTH        (RESULT_DEPTH),
+        .COUNT_BITS   (5),
+        .POINTER_BITS (POINTER_BITS)
     ) u_result (
         .clk            (clk),
         .rst_n          (rst_n),

@@ -1,7 +1,7 @@
 // Reciprocal of a normalized 16-bit value by a 32-segment chord table.
 module fit_recip (
     input  wire        clk,
-    input  wire [15:0] normalized,     // bit 15 set
+    input  wire [14:0] normalized,     // below the leading one
     output reg  [15:0] inverse         // about 2**30 / normalized, three cycles later
 );
 
@@ -57,13 +57,12 @@ module fit_recip (
     end
 
     // CHORD STEP
-    wire [19:0] chord = {10'd0, slope} * {10'd0, remainder};
-    reg  [15:0] base_held;
-    reg  [9:0]  drop;
+    reg [15:0] base_held;
+    reg [9:0]  drop;
 
     always @(posedge clk) begin
         base_held <= base;
-        drop <= chord[19:10];
+        drop <= 10'(({10'd0, slope} * {10'd0, remainder}) >> 10);
     end
 
     always @(posedge clk) begin

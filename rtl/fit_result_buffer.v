@@ -1,7 +1,8 @@
 // Result buffer with a slot reserved for every accepted job.
 module fit_result_buffer #(
-    parameter DEPTH = 10,
-    parameter COUNT_BITS = 4
+    parameter DEPTH = 8,
+    parameter COUNT_BITS = 5,
+    parameter POINTER_BITS = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -45,14 +46,16 @@ module fit_result_buffer #(
             job_ready <= 1'b0;
         end else begin
             reserved <= reserved_next;
-            job_ready <= (free_next != 2'd0) && (reserved_next < DEPTH);
+            job_ready <= (free_next != 2'd0) && (reserved_next < COUNT_BITS'(DEPTH));
         end
     end
 
     // STORAGE
-    wire [41:0] entry [0:STORE-1];
-    reg  [COUNT_BITS-1:0] write_pointer;
-    reg  [COUNT_BITS-1:0] read_pointer;
+    localparam SLOTS = 1 << POINTER_BITS;
+
+    wire [41:0] entry [0:SLOTS-1];
+    reg  [POINTER_BITS-1:0] write_pointer;
+    reg  [POINTER_BITS-1:0] read_pointer;
     reg  [COUNT_BITS-1:0] stored;
 
     wire output_free = !res_valid || pop;
@@ -79,16 +82,20 @@ module fit_result_buffer #(
 
             assign entry[n] = held;
         end
+
+        for (n = STORE; n < SLOTS; n = n + 1) begin : g_unused
+            assign entry[n] = 42'd0;
+        end
     endgenerate
 
-    function automatic [COUNT_BITS-1:0] advance(input [COUNT_BITS-1:0] pointer);
-        advance = (pointer == STORE - 1) ? {COUNT_BITS{1'b0}} : pointer + {{(COUNT_BITS-1){1'b0}}, 1'b1};
+    function automatic [POINTER_BITS-1:0] advance(input [POINTER_BITS-1:0] pointer);
+        advance = (pointer == POINTER_BITS'(STORE - 1)) ? {POINTER_BITS{1'b0}} : pointer + 1'b1;
     endfunction
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= {COUNT_BITS{1'b0}};
-            read_pointer <= {COUNT_BITS{1'b0}};
+            write_pointer <= {POINTER_BITS{1'b0}};
+            read_pointer <= {POINTER_BITS{1'b0}};
             stored <= {COUNT_BITS{1'b0}};
             res_valid <= 1'b0;
         end else begin

@@ -6,7 +6,6 @@ module fit_scheduler #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
-    output reg  [4:0]            loop_cycle,
     output wire [STEP_BITS-1:0]  slot_cycle,
     output wire                  odd_cycle,
     output wire                  issue_load,
@@ -25,6 +24,8 @@ module fit_scheduler #(
     localparam CYCLES = 8 / EVALUATORS;
 
     // LOOP COUNTER
+    reg [4:0] loop_cycle;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             loop_cycle <= 5'd0;
@@ -35,37 +36,45 @@ module fit_scheduler #(
         end
     end
 
-    // Context whose iteration is at cycle `delay` now, and whether that cycle is `delay` exactly.
-    function automatic [INDEX_BITS-1:0] context_at(input [4:0] cycle, input integer delay);
-        integer start;
-        begin
-            start = (cycle + 48 - delay) % 24;
-            context_at = start / CYCLES;
-        end
-    endfunction
-
-    function automatic at_cycle(input [4:0] cycle, input integer delay);
-        integer start;
-        begin
-            start = (cycle + 48 - delay) % 24;
-            at_cycle = (start % CYCLES) == 0;
-        end
-    endfunction
-
-    assign slot_cycle = loop_cycle % CYCLES;
+    assign slot_cycle = loop_cycle[STEP_BITS-1:0];
     assign odd_cycle = loop_cycle[0];
 
+    // The iteration now in cycle `delay` began `delay` cycles ago, modulo the 24-cycle loop.
+    function automatic [4:0] start_of(input [4:0] cycle, input integer delay);
+        reg [5:0] sum;
+        begin
+            sum = {1'b0, cycle} + 6'((48 - delay) % 24);
+            start_of = (sum >= 6'd24) ? 5'(sum - 6'd24) : sum[4:0];
+        end
+    endfunction
+
+    function automatic at_stage(input [4:0] cycle, input integer delay);
+        reg [4:0] start;
+        begin
+            start = start_of(cycle, delay);
+            at_stage = (start & 5'(CYCLES - 1)) == 5'd0;
+        end
+    endfunction
+
+    function automatic [INDEX_BITS-1:0] context_of(input [4:0] cycle, input integer delay);
+        reg [4:0] start;
+        begin
+            start = start_of(cycle, delay);
+            context_of = INDEX_BITS'(start / CYCLES);
+        end
+    endfunction
+
     // STAGE STROBES
-    assign issue_load = at_cycle(loop_cycle, -1);
-    assign issue_index = context_at(loop_cycle, -1);
-    assign accumulate_first = at_cycle(loop_cycle, 3);
-    assign hold_w1 = at_cycle(loop_cycle, 4);
-    assign hold_w2 = at_cycle(loop_cycle, 5);
-    assign hold_k1 = at_cycle(loop_cycle, 6);
-    assign hold_k2 = at_cycle(loop_cycle, 7);
-    assign hold_rho = at_cycle(loop_cycle, CYCLES + 4);
-    assign late_index = context_at(loop_cycle, CYCLES + 2);
-    assign back_index = context_at(loop_cycle, CYCLES + 9);
-    assign back_active = at_cycle(loop_cycle, CYCLES + 10);
+    assign issue_load = at_stage(loop_cycle, -1);
+    assign issue_index = context_of(loop_cycle, -1);
+    assign accumulate_first = at_stage(loop_cycle, 3);
+    assign hold_w1 = at_stage(loop_cycle, 4);
+    assign hold_w2 = at_stage(loop_cycle, 5);
+    assign hold_k1 = at_stage(loop_cycle, 6);
+    assign hold_k2 = at_stage(loop_cycle, 7);
+    assign hold_rho = at_stage(loop_cycle, CYCLES + 4);
+    assign late_index = context_of(loop_cycle, CYCLES + 2);
+    assign back_index = context_of(loop_cycle, CYCLES + 9);
+    assign back_active = at_stage(loop_cycle, CYCLES + 10);
 
 endmodule

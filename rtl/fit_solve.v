@@ -11,7 +11,7 @@ module fit_solve #(
     input  wire                          hold_rho,        // iteration cycle CYCLES+4
 
     // issue register, iteration cycles 0 to CYCLES-1
-    input  wire [15:0]                   phase,
+    input  wire [9:0]                    fraction,
     input  wire [15:0]                   amplitude,
     input  wire [14:0]                   sample_sum,
     input  wire signed [18:0]            sum_value,
@@ -42,55 +42,54 @@ module fit_solve #(
 );
 
     localparam CYCLES = 8 / EVALUATORS;
-    localparam STEP_LIMIT = 2048;
-
-    wire [9:0] fraction = phase[9:0];
+    localparam signed [14:0] STEP_LIMIT = 15'sd2048;
 
     // COLUMN PRODUCTS, ITERATION CYCLES 0 AND 1
-    wire signed [34:0] sum_product;
-    wire signed [35:0] gram_product;
-    wire signed [27:0] inverse_product;
+    wire signed [31:0] model_offset;
+    wire signed [25:0] gram_value;
+    wire signed [17:0] inverse_value;
 
     fit_multiply #(
         .A_WIDTH   (19),
         .B_WIDTH   (16),
         .SPLIT     (8),
-        .ADD_WIDTH (1),
-        .OUT_WIDTH (35)
+        .DROP      (3),
+        .OUT_WIDTH (32)
     ) u_sum (
         .clk     (clk),
         .a       (odd_cycle ? sum_slope : sum_value),
         .b       ({1'b0, sample_sum}),
-        .addend  (1'b0),
-        .product (sum_product)
+        .product (model_offset)
     );
 
-    fit_multiply #(
+    fit_multiply_add #(
         .A_WIDTH   (25),
         .B_WIDTH   (11),
         .SPLIT     (5),
         .ADD_WIDTH (35),
-        .OUT_WIDTH (36)
+        .DROP      (10),
+        .OUT_WIDTH (26)
     ) u_gram (
         .clk     (clk),
         .a       (odd_cycle ? r : q),
         .b       ({1'b0, fraction}),
         .addend  (odd_cycle ? {q, 10'd0} : {p, 10'd0}),
-        .product (gram_product)
+        .product (gram_value)
     );
 
-    fit_multiply #(
+    fit_multiply_add #(
         .A_WIDTH   (17),
         .B_WIDTH   (11),
         .SPLIT     (5),
         .ADD_WIDTH (27),
-        .OUT_WIDTH (28)
+        .DROP      (10),
+        .OUT_WIDTH (18)
     ) u_inverse (
         .clk     (clk),
         .a       (odd_cycle ? m11 : m12),
         .b       ({1'b0, fraction}),
         .addend  (odd_cycle ? {m12, 10'd0} : {m22, 10'd0}),
-        .product (inverse_product)
+        .product (inverse_value)
     );
 
     // AMPLITUDE RECIPROCAL
@@ -107,11 +106,11 @@ module fit_solve #(
         end
     end
 
-    reg  [15:0] normalized_held;
+    reg  [14:0] normalized_held;
     wire [15:0] amplitude_inverse;
 
     always @(posedge clk) begin
-        normalized_held <= amplitude_normalized;
+        normalized_held <= amplitude_normalized[14:0];
     end
 
     fit_recip u_recip (
@@ -134,35 +133,31 @@ module fit_solve #(
 
     always @(*) begin
         delayed_scale = 4'd0;
-        for (i = 9; i < 16; i = i + 1) begin
+        for (i = 8; i < 16; i = i + 1) begin
             if (delayed_floor[i]) begin
                 delayed_scale = i[3:0] - 4'd7;
             end
         end
     end
 
-    wire signed [31:0] model_offset = sum_product[34:3];
-    wire [8:0]         half_bit = 9'd1 << delayed_scale;
-    wire signed [8:0]  half = $signed({1'b0, half_bit[8:1]});
-    wire signed [32:0] model_base = model_offset - half;
-    wire signed [25:0] gram_value = gram_product[35:10];
-    wire signed [43:0] model_product;
+    wire [7:0]         half = (delayed_scale == 4'd0) ? 8'd0 : 8'd1 << (delayed_scale - 4'd1);
+    wire signed [32:0] model_base = 33'(model_offset) - $signed({25'd0, half});
+    wire signed [33:0] model_sum;
 
-    fit_multiply #(
+    fit_multiply_add #(
         .A_WIDTH   (26),
         .B_WIDTH   (17),
         .SPLIT     (8),
         .ADD_WIDTH (43),
-        .OUT_WIDTH (44)
+        .DROP      (10),
+        .OUT_WIDTH (34)
     ) u_model (
         .clk     (clk),
         .a       (gram_value),
         .b       ({1'b0, amplitude_delayed}),
         .addend  ({model_base, 10'd0}),
-        .product (model_product)
+        .product (model_sum)
     );
-
-    wire signed [33:0] model_sum = model_product[43:10];
     reg  signed [33:0] model_first;
     reg  signed [33:0] model_second;
 
@@ -183,27 +178,24 @@ module fit_solve #(
     reg signed [17:0] inverse_delayed;
 
     always @(posedge clk) begin
-        inverse_early <= inverse_product[27:10];
+        inverse_early <= inverse_value;
         inverse_delayed <= inverse_early;
     end
 
-    wire signed [34:0] gain_product;
+    wire signed [17:0] gain;
 
     fit_multiply #(
         .A_WIDTH   (18),
         .B_WIDTH   (17),
         .SPLIT     (8),
-        .ADD_WIDTH (1),
-        .OUT_WIDTH (35)
+        .DROP      (15),
+        .OUT_WIDTH (18)
     ) u_gain (
         .clk     (clk),
         .a       (inverse_delayed),
         .b       ({1'b0, amplitude_inverse}),
-        .addend  (1'b0),
-        .product (gain_product)
+        .product (gain)
     );
-
-    wire signed [17:0] gain = gain_product[32:15];
     reg  signed [17:0] gain_first;
     reg  signed [17:0] gain_second;
 
@@ -332,13 +324,12 @@ module fit_solve #(
         .A_WIDTH   (18),
         .B_WIDTH   (25),
         .SPLIT     (12),
-        .ADD_WIDTH (1),
+        .DROP      (0),
         .OUT_WIDTH (43)
     ) u_cross (
         .clk     (clk),
         .a       (solve_first ? gain_first : {late_m11_held[16], late_m11_held}),
         .b       (solve_first ? rho_slope : rho_value),
-        .addend  (1'b0),
         .product (cross_product)
     );
 
@@ -346,13 +337,12 @@ module fit_solve #(
         .A_WIDTH   (18),
         .B_WIDTH   (25),
         .SPLIT     (12),
-        .ADD_WIDTH (1),
+        .DROP      (0),
         .OUT_WIDTH (43)
     ) u_direct (
         .clk     (clk),
         .a       (solve_first ? gain_second_now : {late_m12_held[16], late_m12_held}),
         .b       (solve_first ? rho_value : rho_slope),
-        .addend  (1'b0),
         .product (direct_product)
     );
 
@@ -392,9 +382,9 @@ module fit_solve #(
         amplitude_tail <= saturate19(numerator >>> amplitude_shift[6]);
         if (dark[6]) begin
             phase_step <= 13'sd0;
-        end else if (phase_rounded > 15'sd2048) begin
+        end else if (phase_rounded > STEP_LIMIT) begin
             phase_step <= 13'sd2048;
-        end else if (phase_rounded < -15'sd2048) begin
+        end else if (phase_rounded < -STEP_LIMIT) begin
             phase_step <= -13'sd2048;
         end else begin
             phase_step <= phase_rounded[12:0];

@@ -45,7 +45,7 @@ module fit_table #(
     genvar e;
     generate
         for (e = 0; e < EVALUATORS; e = e + 1) begin : g_port
-            wire [2:0] row = e * CYCLES + step;
+            wire [2:0] row = 3'(e * CYCLES) + 3'(step);
 
             assign entries[32*e +: 32] = table_entry[{row, column}];
         end

@@ -16,96 +16,47 @@ module fit_template_harmonic (
     localparam [2:0] STATE_DIVIDE    = 3'd3;
     localparam [2:0] STATE_FINISH    = 3'd4;
 
-    // INPUT REGISTER
-    reg        input_valid;
-    reg [5:0]  input_index;
-    reg [15:0] input_value;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            input_valid <= 1'b0;
-        end else begin
-            input_valid <= commit_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        input_index <= commit_index;
-        input_value <= commit_value;
-    end
-
     // TWIDDLE LOOKUP
     wire signed [15:0] twiddle_cosine;
     wire signed [15:0] twiddle_sine;
 
     fit_sincos u_twiddle (
-        .angle  (input_index),
+        .angle  (commit_index),
         .cosine (twiddle_cosine),
         .sine   (twiddle_sine)
     );
 
-    reg               twiddle_valid;
-    reg               twiddle_first;
-    reg               twiddle_last;
-    reg signed [15:0] twiddle_value;
+    reg               entry_valid;
+    reg               entry_first;
+    reg               entry_last;
+    reg signed [15:0] value;
     reg signed [15:0] cosine;
     reg signed [15:0] sine;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            twiddle_valid <= 1'b0;
+            entry_valid <= 1'b0;
         end else begin
-            twiddle_valid <= input_valid;
+            entry_valid <= commit_valid;
         end
     end
 
     always @(posedge clk) begin
-        twiddle_first <= (input_index == 6'd0);
-        twiddle_last <= (input_index == 6'd63);
-        twiddle_value <= input_value;
+        entry_first <= (commit_index == 6'd0);
+        entry_last <= (commit_index == 6'd63);
+        value <= commit_value;
         cosine <= twiddle_cosine;
         sine <= twiddle_sine;
-    end
-
-    // PARTIAL PRODUCTS
-    wire signed [8:0] cosine_low = {1'b0, cosine[7:0]};
-    wire signed [7:0] cosine_high = cosine[15:8];
-    wire signed [8:0] sine_low = {1'b0, sine[7:0]};
-    wire signed [7:0] sine_high = sine[15:8];
-
-    reg               product_valid;
-    reg               product_first;
-    reg               product_last;
-    reg signed [24:0] cosine_low_product;
-    reg signed [23:0] cosine_high_product;
-    reg signed [24:0] sine_low_product;
-    reg signed [23:0] sine_high_product;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_valid <= 1'b0;
-        end else begin
-            product_valid <= twiddle_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        product_first <= twiddle_first;
-        product_last <= twiddle_last;
-        cosine_low_product <= twiddle_value * cosine_low;
-        cosine_high_product <= twiddle_value * cosine_high;
-        sine_low_product <= twiddle_value * sine_low;
-        sine_high_product <= twiddle_value * sine_high;
     end
 
     // ACCUMULATORS, ALSO SHIFTED FOR NORMALIZATION
     reg signed [35:0] real_sum;
     reg signed [35:0] imaginary_sum;
 
-    wire signed [35:0] cosine_term = {{4{cosine_high_product[23]}}, cosine_high_product, 8'd0} + {{11{cosine_low_product[24]}}, cosine_low_product};
-    wire signed [35:0] sine_term = {{4{sine_high_product[23]}}, sine_high_product, 8'd0} + {{11{sine_low_product[24]}}, sine_low_product};
-    wire signed [35:0] real_base = product_first ? 36'sd0 : real_sum;
-    wire signed [35:0] imaginary_base = product_first ? 36'sd0 : imaginary_sum;
+    wire signed [31:0] cosine_term = value * cosine;
+    wire signed [31:0] sine_term = value * sine;
+    wire signed [35:0] real_base = entry_first ? 36'sd0 : real_sum;
+    wire signed [35:0] imaginary_base = entry_first ? 36'sd0 : imaginary_sum;
 
     wire real_fits_18 = (&real_sum[35:17]) | ~(|real_sum[35:17]);
     wire imaginary_fits_18 = (&imaginary_sum[35:17]) | ~(|imaginary_sum[35:17]);
@@ -121,9 +72,9 @@ module fit_template_harmonic (
     wire normalizing = (state == STATE_NORMALIZE) & ~harmonic_zero;
 
     always @(posedge clk) begin
-        if (product_valid) begin
-            real_sum <= real_base + cosine_term;
-            imaginary_sum <= imaginary_base - sine_term;
+        if (entry_valid) begin
+            real_sum <= real_base + 36'(cosine_term);
+            imaginary_sum <= imaginary_base - 36'(sine_term);
             shift <= 6'sd0;
         end else if (normalizing & too_wide) begin
             real_sum <= real_sum >>> 1;
@@ -194,8 +145,8 @@ module fit_template_harmonic (
             if (commit_valid & (commit_index == 6'd0)) begin
                 harmonic_busy <= 1'b1;
             end
-            if (product_valid) begin
-                state <= product_last ? STATE_NORMALIZE : STATE_IDLE;
+            if (entry_valid) begin
+                state <= entry_last ? STATE_NORMALIZE : STATE_IDLE;
             end else begin
                 case (state)
                     STATE_NORMALIZE: begin

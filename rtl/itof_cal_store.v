@@ -55,8 +55,8 @@ module itof_cal_store (
     endgenerate
 
     // READ ADDRESS AND READ DATA PER MACRO
-    // Macro m = 4*buffer + 2*bank + half holds half "half" of the even (bank 0)
-    // or odd (bank 1) pixels of one buffer.
+    // Macro k holds the low (even k) or high (odd k) word half of the even
+    // (bank 0) or odd (bank 1) pixels of buffer k / 4.
     wire [31:0] macro_word [0:7];
 
     generate

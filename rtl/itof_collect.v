@@ -78,22 +78,31 @@ module itof_collect (
     // ROW AND FRAME POSITION
     reg  [9:0] row_index;
     reg        frequency;
+    reg [15:0] scale;
     wire       first_in_row = capture_pixel == 10'd0;
     wire       last_in_row = capture_pixel == row_last;
     wire       first_in_frame = first_in_row & (row_index == 10'd0);
     wire       last_in_frame = last_in_row & (row_index == frame_last);
+    wire       frequency_next = ~start & (frequency ^ (capture_valid & last_in_frame));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_index <= 10'd0;
             frequency <= 1'b0;
-        end else if (start) begin
-            row_index <= 10'd0;
-            frequency <= 1'b0;
-        end else if (capture_valid && last_in_row) begin
-            row_index <= last_in_frame ? 10'd0 : row_index + 10'd1;
-            frequency <= frequency ^ last_in_frame;
+        end else begin
+            frequency <= frequency_next;
+            if (start) begin
+                row_index <= 10'd0;
+            end else if (capture_valid && last_in_row) begin
+                row_index <= last_in_frame ? 10'd0 : row_index + 10'd1;
+            end
         end
+    end
+
+    // The scale of the current frequency is kept in a register, so the
+    // multiplier starts from flops only.
+    always @(posedge clk) begin
+        scale <= frequency_next ? scale1 : scale0;
     end
 
     // DISTANCE, FIRST MULTIPLY STAGE
@@ -104,7 +113,6 @@ module itof_collect (
     reg  [3:0] product_flags;
     reg        product_frame_end;
     wire       product_clk;
-    wire [15:0] scale = frequency ? scale1 : scale0;
 
     // The low byte of this partial product never carries into the distance, so it is dropped here.
     /* verilator lint_off UNUSEDSIGNAL */

@@ -22,7 +22,7 @@ module itof_control (
     output reg  [31:0]  count_pixels,
     output reg  [15:0]  count_frames,
     output reg          run,
-    output reg          idle,
+    output reg          stopped,          // not running and nothing held
 
     // engine
     output wire         run_next,
@@ -81,14 +81,17 @@ module itof_control (
 
     // JOBS IN FLIGHT
     reg [6:0] in_flight;
+    reg       idle;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_flight <= 7'd0;
             idle <= 1'b1;
+            stopped <= 1'b0;
         end else begin
             in_flight <= in_flight + {6'd0, issue} - {6'd0, delivered};
             idle <= (in_flight == 7'd0) & ~sample_pending;
+            stopped <= idle & ~run;
         end
     end
 

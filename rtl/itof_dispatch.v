@@ -4,7 +4,6 @@ module itof_dispatch (
     input  wire         rst_n,
     input  wire         scan_en,
 
-    input  wire         run,
     input  wire         run_next,
     input  wire         start,            // run rises at the next edge
     input  wire [9:0]   row_last,         // ROW_LENGTH - 1
@@ -126,7 +125,7 @@ module itof_dispatch (
     reg [95:0] skid_data;
 
     wire main_load = ~main_valid | issue;
-    wire skid_valid_next = run & ~main_load & (skid_valid | sample_accept);
+    wire skid_valid_next = ~main_load & (skid_valid | sample_accept);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -134,9 +133,7 @@ module itof_dispatch (
             skid_valid <= 1'b0;
         end else begin
             if (main_load) begin
-                main_valid <= run & (skid_valid | sample_accept);
-            end else if (!run) begin
-                main_valid <= 1'b0;
+                main_valid <= skid_valid | sample_accept;
             end
             skid_valid <= skid_valid_next;
         end
@@ -155,7 +152,8 @@ module itof_dispatch (
 
     // STREAM READIES
     // A sample is only taken when the buffer of its row is full, and a
-    // calibration word only when the buffer it fills is free.
+    // calibration word only when the buffer it fills is free. Samples taken
+    // before a disable are still dealt, because their rows are complete.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_ready <= 1'b0;
@@ -171,7 +169,7 @@ module itof_dispatch (
     reg  [3:0] slot_busy;
     wire [3:0] lane_taken = job_valid & job_ready;
 
-    assign issue = main_valid & run & ~slot_busy[deal_lane];
+    assign issue = main_valid & ~slot_busy[deal_lane];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -190,7 +188,7 @@ module itof_dispatch (
     reg  [1:0]  stage_lane [0:2];
     reg  [2:0]  stage_buffer;
     reg  [9:0]  stage_pixel [0:2];
-    reg  [95:0] stage_samples [0:2];
+    wire [95:0] stage_samples [0:2];
     wire [2:0]  stage_enable = {stage_valid[1:0], issue};
     wire [95:0] stage_input [0:2];
 
@@ -228,6 +226,7 @@ module itof_dispatch (
     generate
         for (s = 0; s < 3; s = s + 1) begin : g_stage
             wire stage_clk;
+            reg  [95:0] samples;
 
             itof_clock_gate u_stage_gate (
                 .clk         (clk),
@@ -237,8 +236,10 @@ module itof_dispatch (
             );
 
             always @(posedge stage_clk) begin
-                stage_samples[s] <= stage_input[s];
+                samples <= stage_input[s];
             end
+
+            assign stage_samples[s] = samples;
         end
     endgenerate
 

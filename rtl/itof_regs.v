@@ -29,7 +29,7 @@ module itof_regs (
     // from the core clock domain
     input  wire         clk_alive,
     input  wire         run,
-    input  wire         idle,
+    input  wire         stopped,
     input  wire         tpl_ack,
     input  wire         count_request,
     input  wire [31:0]  count_pixels,
@@ -43,7 +43,7 @@ module itof_regs (
     wire ack_sync;
     wire count_request_sync;
 
-    itof_sync #(.RESET_VALUE(1'b1)) u_clk_reset_sync (
+    itof_sync u_clk_reset_sync (
         .clk      (pclk),
         .rst_n    (presetn),
         .data_in  (clk_alive),
@@ -60,7 +60,7 @@ module itof_regs (
     itof_sync u_idle_sync (
         .clk      (pclk),
         .rst_n    (presetn),
-        .data_in  (idle),
+        .data_in  (stopped),
         .data_out (idle_sync)
     );
 
@@ -78,7 +78,20 @@ module itof_regs (
         .data_out (count_request_sync)
     );
 
+    // CLK_IN_RESET reads 1 from the APB reset until the core clock domain is
+    // seen running, and only its rising edge marks a core clock reset.
     wire clk_in_reset = ~clk_running;
+    reg  clk_in_reset_before;
+
+    always @(posedge pclk or negedge presetn) begin
+        if (!presetn) begin
+            clk_in_reset_before <= 1'b1;
+        end else begin
+            clk_in_reset_before <= clk_in_reset;
+        end
+    end
+
+    wire clk_reset_rise = clk_in_reset & ~clk_in_reset_before;
 
     // ADDRESS DECODE
     localparam CTRL         = 3'd0;
@@ -203,7 +216,7 @@ module itof_regs (
             if (register_write && index == SCALE1) begin
                 scale1 <= apb_pwdata[15:0];
             end
-            if (clk_in_reset) begin
+            if (clk_reset_rise) begin
                 clk_reset_seen <= 1'b1;
             end else if (register_write && index == STATUS && apb_pwdata[8]) begin
                 clk_reset_seen <= 1'b0;

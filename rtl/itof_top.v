@@ -68,7 +68,7 @@ module itof_top (
     wire [31:0] count_pixels;
     wire [15:0] count_frames;
     wire        run;
-    wire        idle;
+    wire        stopped;
     wire        clk_alive;
 
     itof_regs u_regs (
@@ -94,7 +94,7 @@ module itof_top (
         .count_ack        (count_ack),
         .clk_alive        (clk_alive),
         .run              (run),
-        .idle             (idle),
+        .stopped          (stopped),
         .tpl_ack          (tpl_ack),
         .count_request    (count_request),
         .count_pixels     (count_pixels),
@@ -138,7 +138,7 @@ module itof_top (
         .count_pixels     (count_pixels),
         .count_frames     (count_frames),
         .run              (run),
-        .idle             (idle),
+        .stopped          (stopped),
         .run_next         (run_next),
         .start            (start),
         .row_last         (row_last),
@@ -168,7 +168,6 @@ module itof_top (
         .clk            (clk),
         .rst_n          (clk_rst_n),
         .scan_en        (scan_en),
-        .run            (run),
         .run_next       (run_next),
         .start          (start),
         .row_last       (row_last),

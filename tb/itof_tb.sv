@@ -25,7 +25,7 @@ module itof_tb;
 
   // BENCH LIMITS
   localparam int  MAX_VECTORS   = 16384;
-  localparam int  APB_TIMEOUT   = 400;   // pclk cycles in the access phase
+  localparam int  APB_TIMEOUT   = 4000;  // pclk cycles in the access phase, more than a commit pass
   localparam int  POLL_LIMIT    = 2000;  // STATUS reads
   localparam real PCLK_PERIOD   = 20.0;
   localparam real PCLK_DRIVE    = 1.0;   // inputs change this long after a pclk edge
@@ -171,18 +171,18 @@ module itof_tb;
   endfunction
 
   // TRAFFIC PLAN
-  int plan_pixels = 0;
-  int plan_first_vector = 0;
-  int cal_sent = 0;
-  int samples_sent = 0;
-  int cal_gap_limit = 0;     // largest idle gap after a transfer, in clk cycles
-  int sample_gap_limit = 0;
-  int ready_percent = 100;
-  bit intake_closed = 1'b1;  // set while the engine is known to be disabled or in reset
-  real intake_stop_ns = 1.0e30;   // ENABLE fell here, so the readies are low from the fourth clk edge on
+  int  plan_pixels = 0;
+  int  plan_first_vector = 0;
+  int  cal_sent = 0;
+  int  samples_sent = 0;
+  int  cal_gap_limit = 0;           // largest idle gap after a transfer, in clk cycles
+  int  sample_gap_limit = 0;
+  int  ready_percent = 100;
+  bit  intake_closed = 1'b1;        // set while the engine is known to be disabled or in reset
+  real intake_stop_ns = 1.0e30;     // ENABLE fell here, so the readies are low from the fourth clk edge on
   bit  cal_ready_before = 1'b0;
   real cal_ready_rise_ns = 0.0;
-  bit checks_armed = 1'b0;   // outputs are judged once a reset has acted
+  bit  checks_armed = 1'b0;         // outputs are judged once a reset has acted
 
   int unsigned cal_random;
   int unsigned sample_random;
@@ -514,10 +514,13 @@ module itof_tb;
         apb_access(1'b1, register_address, register_data);
         check_response(1'b1, register_address, register_expect_error);
 
-        // Template writes and commits end within 16 pclk cycles at nominal clocks.
-        if ((register_address >= TEMPLATE || (register_address < 12'h004 && register_data[CTRL_COMMIT]))
-            && clk_period == 10.0 && apb_setup_ns > presetn_release_ns + 3.0 * PCLK_PERIOD && apb_cycles > 16)
+        // With the engine idle, a template write ends within 16 pclk cycles at nominal clocks.
+        // COMMIT has no wait state.
+        if (register_address >= TEMPLATE && intake_closed && clk_period == 10.0
+            && apb_setup_ns > presetn_release_ns + 3.0 * PCLK_PERIOD && apb_cycles > 16)
           report_error($sformatf("write %03h took %0d pclk cycles", register_address, apb_cycles));
+        if (register_address < 12'h004 && register_data[CTRL_COMMIT] && !apb_aborted && apb_cycles != 1)
+          report_error($sformatf("COMMIT took %0d pclk cycles", apb_cycles));
         if (!apb_aborted && !apb_error) begin
           case (register_address & 12'hFFC)
             CTRL:         shadow_ctrl = register_data & 32'h1;
@@ -660,7 +663,7 @@ module itof_tb;
     plan_pixels = 0;
   endfunction
 
-  // From idle, cal_ready must rise within six clk cycles of the completing pclk edge.
+  // From idle, cal_ready must rise within eight clk cycles of the completing pclk edge.
   task automatic enable_engine(input bit from_idle = 1'b1);
     real written_ns;
 
@@ -675,8 +678,9 @@ module itof_tb;
     written_ns = apb_end_ns;
     if (from_idle) begin
       wait_clk(8);
-      if (!(cal_ready_rise_ns > written_ns && cal_ready_rise_ns < written_ns + 7.0 * clk_period))
-        report_error($sformatf("cal_ready rose %0.1f clk cycles after the enable, at most 6 allowed",
+      wait_clk(2);
+      if (!(cal_ready_rise_ns > written_ns && cal_ready_rise_ns < written_ns + 9.0 * clk_period))
+        report_error($sformatf("cal_ready rose %0.1f clk cycles after the enable, at most 8 allowed",
                                (cal_ready_rise_ns - written_ns) / clk_period));
     end
   endtask
@@ -911,10 +915,13 @@ module itof_tb;
     check_shadow();
     reg_check(STATUS, 1 << STATUS_ENABLED, (1 << STATUS_ENABLED) | (1 << STATUS_IDLE) | (1 << STATUS_TPL_BUSY));
 
-    // Disable at pixel 300 of the first row.
+    // Disable at pixel 300 of the first row. A template write while the engine drains is held until
+    // it has drained, so it must neither be refused nor disturb the pixels in flight.
     wait_samples(300);
     stop_intake();
+    write_template_entry(0, template_words[0]);
     wait_idle("idle after a disable in mid-row");
+    commit_template();
     note($sformatf("disabled after %0d pixels of a 640-pixel row", samples_sent));
     check_counters(samples_sent, 0);
     wait_clk(4);
@@ -1013,14 +1020,15 @@ module itof_tb;
       write_template_entry(n, template_words[n]);
     reg_check(STATUS, 1 << STATUS_IDLE);
 
-    // During the commit, template writes, commits and setting ENABLE are refused; the rest is not.
+    // During the commit, template and configuration writes and a second COMMIT are refused.
     reg_write(CTRL, 32'h2);
     reg_check(STATUS, 1 << STATUS_TPL_BUSY, (1 << STATUS_TPL_BUSY) | (1 << STATUS_TPL_VALID));
     write_template_entry(9, poison(9), 1'b1);
     reg_write(CTRL, 32'h2, 1'b1);
-    reg_write(CTRL, 32'h1, 1'b1);
-    reg_write(ROW_LENGTH, 12);
-    reg_write(SCALE0, 32'h0000_4444);
+    reg_write(ROW_LENGTH, 12, 1'b1);
+    reg_write(FRAME_LENGTH, 12, 1'b1);
+    reg_write(SCALE0, 32'h0000_4444, 1'b1);
+    reg_write(SCALE1, 32'h0000_4444, 1'b1);
     reg_write(STATUS, 1 << STATUS_CLK_RESET_SEEN);
     reg_check(TEMPLATE + 12'h024, 0);
     wait_status((1 << STATUS_TPL_BUSY) | (1 << STATUS_TPL_VALID), 1 << STATUS_TPL_VALID, "commit done");
@@ -1047,10 +1055,20 @@ module itof_tb;
       report_error("two poisoned template entries changed no result");
     note($sformatf("poisoned template changed %0d of 32 results", mismatch_count));
 
+    // Setting ENABLE during a commit is accepted, and the run waits for the end of the pass.
+    configure(24, 2, 16'h3333, 16'hCCCC);
     write_template_entry(0, template_words[0]);
     write_template_entry(8, template_words[8]);
-    commit_template();
-    run_rows(24, 2, 2, 16'h3333, 16'hCCCC);
+    reg_write(CTRL, 32'h2);
+    start_plan(2 * 24);
+    enable_engine(1'b0);
+    wait_clk(200);
+    if (cal_sent != 0 || samples_sent != 0)
+      report_error("stream transfer during the commit pass");
+    wait_results();
+    disable_engine();
+    check_counters(2 * 24, 1);
+    reg_check(STATUS, (1 << STATUS_TPL_VALID) | (1 << STATUS_IDLE));
   endtask
 
   // presetn alone in mid-row.
@@ -1267,7 +1285,7 @@ module itof_tb;
       short_check(6);
     end
 
-    // presetn early and late in a commit pass: the pass finishes, TPL_VALID reads 0 afterwards.
+    // presetn early and late in a commit pass: TPL_BUSY and TPL_VALID read 0 after it.
     for (int point = 0; point < 2; point++) begin
       reg_write(CTRL, 32'h2);
       #((point == 0 ? 2 : 300) * clk_period + clk_period * 0.4);
@@ -1277,7 +1295,16 @@ module itof_tb;
       wait_status((1 << STATUS_TPL_BUSY) | (1 << STATUS_CLK_IN_RESET), 0, "commit done after presetn");
       reg_check(STATUS, 0, 1 << STATUS_TPL_VALID);
     end
-    commit_template();
+
+    // rst_n during a commit: the pass is abandoned and TPL_BUSY clears.
+    reg_write(CTRL, 32'h2);
+    #(300 * clk_period + clk_period * 0.4);
+    pulse_resets(1'b1, 1'b0, reset_min_ns);
+    apb_start_now = 1'b1;
+    reg_check(STATUS, 0, (1 << STATUS_TPL_BUSY) | (1 << STATUS_TPL_VALID));
+    wait_status(1 << STATUS_CLK_IN_RESET, 0, "clk domain out of reset");
+    reg_write(STATUS, 1 << STATUS_CLK_RESET_SEEN);
+    load_template();
     short_check(6);
   endtask
 

@@ -157,12 +157,16 @@ served once the domain leaves reset.
 
 * Register reads and writes complete with no wait state: ``apb_pready`` is
   high in the first access cycle.
-* A TEMPLATE write and a CTRL write with COMMIT = 1 cross to ``clk`` by a
-  four-phase handshake and hold ``apb_pready`` low meanwhile. A TEMPLATE write
-  completes after the handshake has returned to idle. A COMMIT completes once
-  the ``clk`` side has started the commit pass, and TPL_BUSY stays 1 until the
-  pass has ended. With both clocks at their nominal frequency either transfer
-  takes at most 16 ``pclk`` cycles from its setup phase.
+* A TEMPLATE write crosses to ``clk`` by a four-phase handshake and
+  completes, with ``apb_pready`` low meanwhile, after the handshake has
+  returned to idle. With the engine idle and both clocks at their nominal
+  frequency it takes at most 16 ``pclk`` cycles from its setup phase. If the
+  engine still drains after a disable, the ``clk`` side holds the write until
+  it has drained.
+* A CTRL write with COMMIT = 1 completes with no wait state and starts the
+  same handshake in the background. TPL_BUSY reads 1 from then until the
+  commit pass has ended, which takes about 5,700 ``clk`` cycles. A commit
+  issued while the engine drains starts once it has drained.
 * A refused transfer completes with ``apb_pslverr`` high and changes nothing,
   including the other fields of the same word. A refused read returns 0.
 * Reserved bits read 0 and ignore writes. ``apb_prdata`` is undefined outside
@@ -204,7 +208,7 @@ bit    field           access  reset   meaning
 =====  ==============  ======  ======  ===========================================================
 0      ENABLED         RO      0       the ``clk`` side is running a pass, synchronized back
 1      IDLE            RO      0       the ``clk`` side is not running and holds no pixel
-2      TPL_BUSY        RO      0       a template write or commit is in progress
+2      TPL_BUSY        RO      0       a template handshake or commit pass is in progress
 3      TPL_VALID       RO      0       a commit has completed since the last template write or ``clk`` reset
 4      CLK_IN_RESET    RO      1       the ``pclk`` side sees the ``clk`` domain in reset
 8      CLK_RESET_SEEN  W1C     0       sticky, set when CLK_IN_RESET rises, writing 1 clears it
@@ -251,31 +255,32 @@ condition                                          transfer                     
 =================================================  ====================================================================  ==================================
 unmapped address                                   any read or write                                                     PSLVERR
 value out of range                                 ROW_LENGTH [9:0] outside 1 to 640, FRAME_LENGTH [9:0] = 0             PSLVERR
-ENABLE = 1                                         write to ROW_LENGTH, FRAME_LENGTH, SCALE0, SCALE1, TEMPLATE           PSLVERR
-ENABLE = 1 or written as 1 in the same word        CTRL write with COMMIT = 1                                            PSLVERR
-TPL_BUSY = 1                                       TEMPLATE write, COMMIT, setting ENABLE                                PSLVERR
+ENABLE = 1 or TPL_BUSY = 1                         write to ROW_LENGTH, FRAME_LENGTH, SCALE0, SCALE1, TEMPLATE           PSLVERR
+ENABLE = 1, TPL_BUSY = 1, or ENABLE written as 1   CTRL write with COMMIT = 1                                            PSLVERR
+in the same word
 CLK_IN_RESET = 1                                   TEMPLATE write, COMMIT, setting ENABLE, PIXEL_COUNT or FRAME_COUNT    PSLVERR at once
                                                    read
-``clk`` side running or holding a pixel            TEMPLATE write, COMMIT (refused on the ``clk`` side)                  PSLVERR after the handshake
-CLK_IN_RESET rises during a handshake              TEMPLATE write, COMMIT in progress                                    PSLVERR at once
+CLK_IN_RESET rises during a handshake              TEMPLATE write in progress                                            PSLVERR at once
 =================================================  ====================================================================  ==================================
 
 "Setting ENABLE" is a CTRL write of ENABLE = 1 while ENABLE reads 0. A CTRL
 write of ENABLE = 1 while it is already 1 changes nothing and completes
-normally. Clearing ENABLE is never refused. Writes to STATUS and reads of
+normally. Setting ENABLE while TPL_BUSY = 1 is accepted, and the run starts
+once the commit pass has ended. Clearing ENABLE is never refused. Writes to STATUS and reads of
 TEMPLATE never need the ``clk`` domain and are never refused.
 
 Enable and disable
 ------------------
 
 The engine runs while ENABLE is set. When the ``clk`` side sees ENABLE rise, it
-waits until it holds no pixel and no commit is running, then starts a run:
+waits until it holds no pixel and no template handshake or commit pass is in
+progress, then starts a run:
 
 * ROW_LENGTH, FRAME_LENGTH, SCALE0 and SCALE1 are copied to the ``clk`` side.
   The run uses only these copies, which only ``rst_n`` resets.
 * The pixel, row and frame counts, both calibration buffers and PIXEL_COUNT
   and FRAME_COUNT are cleared.
-* ``cal_ready`` rises no later than six ``clk`` cycles after the ``pclk`` edge
+* ``cal_ready`` rises no later than eight ``clk`` cycles after the ``pclk`` edge
   that completes the CTRL write, if the engine was idle.
 
 Clearing ENABLE stops the intake. ``sample_ready`` and ``cal_ready`` are low
@@ -291,8 +296,8 @@ both streams at a frame start after every disable and after a reset of either
 domain. Setting ENABLE again while the engine still drains is allowed, and the
 new run starts once it is drained.
 
-Configuration registers can be written while ENABLE is clear, also while the
-engine drains. The new values take effect at the next run.
+Configuration registers can be written while ENABLE and TPL_BUSY are clear,
+also while the engine drains. The new values take effect at the next run.
 
 Resets
 ------
@@ -328,8 +333,9 @@ APB                                    served, with the refusals of `Refused tra
 
 On the ``pclk`` side, CLK_IN_RESET reads 1 no later than three ``pclk``
 cycles after ``rst_n`` falls. From then on ENABLE is held clear,
-CLK_RESET_SEEN is set, TPL_VALID is cleared, and a TEMPLATE write or COMMIT in
-progress ends with PSLVERR at the next ``pclk`` edge. Every pixel held in the
+CLK_RESET_SEEN is set and TPL_VALID is cleared. A TEMPLATE write in progress
+ends with PSLVERR at the next ``pclk`` edge, and a commit in progress is
+abandoned, so TPL_BUSY clears. Every pixel held in the
 engine is lost, and the template tables of the lanes are undefined until the
 host writes all 64 entries and commits again. The ``pclk`` registers keep
 their values.
@@ -367,23 +373,25 @@ Requests that meet
 case                                               outcome
 =================================================  ============================================================================
 template write against a lane's table read         Cannot happen. The lanes read the table only for pixels in flight and
-                                                   during a commit pass, and a template write is refused while ENABLE is set,
-                                                   while the ``clk`` side runs or holds a pixel, and while a commit runs.
+                                                   during a commit pass. A template write is refused while ENABLE is set or
+                                                   a commit runs, and the ``clk`` side holds one that arrives while the
+                                                   engine drains until it has drained. It starts no run while a template
+                                                   request waits.
 calibration write against calibration read         Cannot meet. The writer fills one buffer and the dispatcher reads the
                                                    other, and the two buffers are different memories. A buffer passes to
                                                    the reader when its row is complete and back when the row is dealt.
 APB transfer into a domain in reset                ``presetn``: held with ``apb_pready`` low. ``rst_n``: ends with PSLVERR
                                                    once CLK_IN_RESET is 1, see `Refused transfers`_.
-configuration write while enabled                  PSLVERR, no change. A write while draining is accepted for the next run.
+configuration write while enabled or committing    PSLVERR, no change. A write while draining is accepted for the next run.
 enable or disable in mid-row                       See `Enable and disable`_. The host restarts at a frame start.
-setting ENABLE while draining or committing        Draining: accepted, the run starts once drained. Commit: PSLVERR.
+setting ENABLE while draining or committing        Accepted. The run starts once the engine has drained and the pass ended.
 template write in progress at ``rst_n``            PSLVERR at the next ``pclk`` edge once CLK_IN_RESET is 1, table undefined.
 template write in progress at ``presetn``          Abandoned, the entry holds either the written word or its old value.
 COMMIT while a template write is pending           Cannot happen. A template write completes only after its handshake has
                                                    returned to idle, and APB carries one transfer at a time.
 COMMIT or template write during a commit           PSLVERR, no change.
-commit in progress at ``presetn``                  The pass finishes on the ``clk`` side. TPL_BUSY reads 1 until it ends,
-                                                   TPL_VALID reads 0.
+commit in progress at ``presetn``                  The pass finishes on the ``clk`` side. TPL_BUSY and TPL_VALID read 0 after
+                                                   the reset, and a template write or COMMIT waits until the pass has ended.
 =================================================  ============================================================================
 
 Lane ports

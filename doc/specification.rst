@@ -95,8 +95,8 @@ Units
 * E sample evaluators. Table read, the two products and their accumulators.
 * Solve and update. Template-only terms from the phase, residual sums, the
   centred right-hand side, the 2x2 solve and the updates of phase and
-  amplitude. The reciprocals come from a normalized table lookup, which is
-  enough for a Gauss-Newton step.
+  amplitude. The amplitude's reciprocal comes from a normalized table lookup,
+  which is enough for a Gauss-Newton step.
 * Finish. The fourth update writes nothing back to the context. One cycle
   before it, the pixel's calibration word and index are copied into the finish
   register and the context passes to the intake. The fourth phase and
@@ -127,7 +127,7 @@ Loop schedule
 
 A pixel's phase update must be ready at most 24 cycles after the first table
 lookup of that iteration, because the same context issues again then. Only the
-phase carries this bound: amplitude and offset are needed later in the next
+phase carries this bound, since the amplitude is needed later in the next
 iteration. At E = 2 the schedule is:
 
 ===============================================================  ======  ==========
@@ -178,8 +178,10 @@ and of s and the centred Gram entries with their inverse, and for the whole
 table the first harmonic (phase and gain for the intake). The harmonic's part
 ends 95 + n cycles after entry 0, where n (0 to 18) is the number of
 normalization shifts, so at most 113 cycles, or after 68 cycles for a template
-with no first harmonic. ``tpl_busy`` stays high until every constant is in
-place.
+with no first harmonic. The column constants are formed by one shift-and-add
+unit, one bit a cycle, so the whole pass is far longer than the harmonic's part
+(its length is given in the interface, section Transfers). ``tpl_busy``
+stays high until every constant is in place.
 
 Lane arithmetic
 ---------------
@@ -275,6 +277,39 @@ square                         0            2,082       3,585       5.5%
 Phase errors are in phase units (65536 a turn). A square template starts up to
 about 20 degrees off, and the fit loop must converge from there.
 
+Column constants and the fit step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit pass forms, for each column, the sums of v and of s over its eight
+entries and the centred Gram terms, and inverts the 2x2 matrix once:
+
+==================  =====  ====================================================================
+constant            bits   definition
+==================  =====  ====================================================================
+sum of v, of s      19     over the column's eight entries
+p, q, r             25     (8 sum(v v) - sum(v)^2) >> 11, and the same for v.s and s.s
+m11, m12, m22       17     r, q and p aligned to their largest and multiplied by 1 / (pr - q^2)
+exponent            5      bit length of pr - q^2, less that of the largest of p, q, r, less 5
+==================  =====  ====================================================================
+
+A column whose determinant is 0 or negative, or whose exponent is below 1,
+gets zero inverse terms, so a pixel on it does not move.
+
+In each iteration the sums of x.v and x.s are accumulated in 31 bits. The
+template-only terms are interpolated linearly in f from the column constants,
+and the residual correlations are taken in 25 bits, saturated, after a right
+shift by the amplitude's bit length less 8. The two gains are 18 bits. The
+phase step is rounded to nearest and clamped to 2,048 phase units (1/32
+turn), and it is 0 while the amplitude is under 32 (2 LSB in Q12.4). The
+amplitude step is rounded to nearest and the amplitude is held within 0 to
+0xFFFF.
+
+The commit divides exactly, by restoring division one quotient bit a cycle,
+because it has time to spare. The amplitude's reciprocal sits in the loop and
+comes from a 32-segment chord table instead. Its input is a 16-bit mantissa
+normalized to [2^15, 2^16), and its output, three cycles later, is about 2^30
+divided by the input and at most about 2^-11 above it.
+
 Finish
 ~~~~~~
 
@@ -332,9 +367,9 @@ Refused transfers and Enable and disable. The design choices behind them are:
   a frame start.
 * Template writes and the commit cross to ``clk`` by a four-phase handshake.
   Its address and data registers have no reset and change only while no
-  request is outstanding. The ``clk`` side answers each request and refuses
-  it while it runs, holds a pixel or commits, because only it knows this
-  without delay.
+  request is outstanding. The ``clk`` side takes a request only when it is
+  not running and holds no pixel, because only it knows this without delay,
+  and it starts no run while a request waits.
 * The state of the ``clk`` domain's reset is synchronized into ``pclk``. While
   it is seen, ENABLE is held clear and every access that needs the ``clk``
   domain ends at once with PSLVERR. The status counters cross by a
@@ -417,8 +452,8 @@ lane     outline (um)      area (mm2)  ratio
 
 The largest 1.6:1 outline within 7 mm2 is 3,347 x 2,092 um, so the lane side
 is at most 800 um. At 60% starting utilization that is 800 x 800 x 0.6 =
-384,000 um2 of placed cells in a lane. A larger synthesis result is answered
-in the lane's microarchitecture, not in the outline.
+384,000 um2 of placed cells in a lane, scan flops included. A larger synthesis
+result is answered in the lane's microarchitecture, not in the outline.
 
 Bands, from south to north:
 
@@ -571,4 +606,6 @@ Known limits
 * The SRAMs have typical Liberty only, so every timing figure on a memory path
   is an estimate, and so is the 5 mW per SRAM in the IR analysis.
 * E is fixed when the lane is built. The lane's area budget and loop schedule
-  hold at E = 2.
+  hold at E = 2. At E = 4 the two staging entries, each busy for about 20
+  cycles, limit a lane to one job in about 10 cycles instead of 8, so E = 4
+  would need a third staging entry.

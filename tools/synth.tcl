@@ -32,6 +32,7 @@ read_rtl {*}$options {*}$::env(RTL_FILES)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+set_reset_inputs {*}$::env(RESET_PORTS)
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
@@ -48,3 +49,4 @@ report_results > $reports/synth_results.rpt
 report_cell_usage -flat > $reports/synth_cells.rpt
 report_design_area > $reports/synth_area.rpt
 report_checks -group_path_count 20 > $reports/synth_checks.rpt
+report_estimate > $reports/synth_estimate.rpt

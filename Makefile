@@ -7,6 +7,7 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -24,28 +25,29 @@ LANE_SDC = constraints/fit_lane.sdc
 TOP_SDC = constraints/itof_top_func.sdc
 LANE_PARAMETERS ?=
 LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.lib \
-             $(LANE)/results/fit_lane_ff_n40C_1v95.lib
+             $(LANE)/results/fit_lane_tt_025C_1v80.lib $(LANE)/results/fit_lane_ff_n40C_1v95.lib
 COMMON_TCL = $(wildcard flow/common/*.tcl)
 
 LANE_STAGES = floorplan scan pdn global_place stitch place
-TOP_STAGES ?= floorplan pdn
+TOP_STAGES = floorplan scan pdn global_place stitch place
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
-lane_env = DESIGN_NAME=fit_lane SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
+lane_env = DESIGN_NAME=fit_lane RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
            LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= $(call level_dirs,fit_lane)
-top_env = DESIGN_NAME=itof_top SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
+top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
           LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS="$(SRAM_LEF) $(LANE)/results/fit_lane.lef" \
           ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ss_100C_1v60.lib" $(call level_dirs,itof_top)
 
-.PHONY: all synth lane views top picture early clean-lane clean-top FORCE
-all: lane
+.PHONY: all synth lane views top picture check-floorplan check-floorplan-bad early clean-lane clean-top FORCE
+.DELETE_ON_ERROR:
+all: lane top
 
 # STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they
 # change, so a step reruns on new content and not on new dates.
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@scripts/hash_inputs.sh $@ $(filter-out FORCE,$^)
+	@scripts/hash_inputs.sh $@ $(filter-out FORCE,$^) $(HASH_EXTRA)
 
 # KIT COPIES
 # The SRAM's Liberty limits the slew at its address and mask pins to 0.04 ns,
@@ -64,18 +66,23 @@ $(LANE)/results/synth.v: $(LANE)/stamps/synth.hash
 	env $(lane_env) openroad -exit -no_splash scripts/count_cells.tcl > $(LANE)/reports/synth_counts.rpt 2>&1
 	@tail -5 $(LANE)/reports/synth_counts.rpt
 
-# The top is timed through the lane's view once the lane is placed, and before
-# that with the lane as a black box whose ports synthesis guesses.
-$(TOP)/stamps/synth.hash: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_LIB) \
-                          $(wildcard $(LANE)/results/fit_lane_ss_100C_1v60.lib)
+# The top is timed through the lane's view where the lane has been placed, and
+# else with the lane as a black box whose ports synthesis guesses. Synthesis
+# takes the view as it finds it and does not place the lane first.
+LANE_SLOW_VIEW = $(wildcard $(LANE)/results/fit_lane_ss_100C_1v60.lib)
+LANE_ABSTRACT = $(wildcard $(LANE)/results/fit_lane.lef)
+$(TOP)/stamps/synth.hash: HASH_EXTRA = $(LANE_SLOW_VIEW)
+$(TOP)/stamps/synth.hash: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_LIB)
 $(TOP)/results/synth.v: $(TOP)/stamps/synth.hash
 	@mkdir -p $(TOP)/results $(TOP)/reports $(TOP)/logs
-	env $(top_env) ADDITIONAL_LIBS="$(SRAM_LIB) $(wildcard $(LANE)/results/fit_lane_ss_100C_1v60.lib)" \
-	    ADDITIONAL_LEFS="$(SRAM_LEF)" RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=fit_lane SYNTH_PARAMETERS= \
+	env $(top_env) ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE_SLOW_VIEW)" ADDITIONAL_LEFS="$(SRAM_LEF)" \
+	    RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=fit_lane SYNTH_PARAMETERS= \
 	    $(SYNTH) $(SYNTH_SCRIPT) > $(TOP)/logs/synth.log 2>&1 || (tail -20 $(TOP)/logs/synth.log; exit 1)
-	env $(top_env) ADDITIONAL_LIBS="$(SRAM_LIB)" ADDITIONAL_LEFS="$(SRAM_LEF)" \
-	    openroad -exit -no_splash scripts/count_cells.tcl > $(TOP)/reports/synth_counts.rpt 2>&1
-	@tail -5 $(TOP)/reports/synth_counts.rpt
+	if [ -n "$(LANE_ABSTRACT)" ]; then \
+	    env $(top_env) ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE_SLOW_VIEW)" ADDITIONAL_LEFS="$(SRAM_LEF) $(LANE_ABSTRACT)" \
+	        openroad -exit -no_splash scripts/count_cells.tcl > $(TOP)/reports/synth_counts.rpt 2>&1; \
+	    tail -5 $(TOP)/reports/synth_counts.rpt; \
+	fi
 
 synth: $(LANE)/results/synth.v $(TOP)/results/synth.v
 
@@ -109,20 +116,25 @@ $(LANE)/stamps/views.hash: flow/fit_lane/views.tcl $(COMMON_TCL) $(LANE)/results
 $(LANE)/results/fit_lane.lef: $(LANE)/stamps/views.hash
 	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=ss_100C_1v60 \
 	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ss.log 2>&1 || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
+	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=tt_025C_1v80 LIB_FILES=$(TYPICAL_LIB) \
+	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_tt.log 2>&1 || (tail -20 $(LANE)/logs/views_tt.log; exit 1)
 	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=ff_n40C_1v95 LIB_FILES=$(FAST_LIB) \
 	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ff.log 2>&1 || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
-$(LANE)/results/fit_lane_ss_100C_1v60.lib $(LANE)/results/fit_lane_ff_n40C_1v95.lib: $(LANE)/results/fit_lane.lef
+$(filter %.lib,$(LANE_VIEWS)): $(LANE)/results/fit_lane.lef
 
 lane: $(LANE)/results/place.odb $(LANE_VIEWS)
 views: $(LANE_VIEWS)
 
 # TOP STAGES
 top_input_floorplan = $(TOP)/results/synth.v $(LANE_VIEWS) $(SRAM_LIB)
-top_input_pdn = $(TOP)/results/floorplan.odb
-top_input_place = $(TOP)/results/pdn.odb
+top_input_scan = $(TOP)/results/floorplan.odb
+top_input_pdn = $(TOP)/results/scan.odb
+top_input_global_place = $(TOP)/results/pdn.odb
+top_input_stitch = $(TOP)/results/global_place.odb
+top_input_place = $(TOP)/results/stitch.odb
 
 define top_stage
-$(TOP)/stamps/$(1).hash: flow/itof_top/$(1).tcl $(wildcard flow/itof_top/load.tcl) $(TOP_SDC) $(top_input_$(1))
+$(TOP)/stamps/$(1).hash: flow/itof_top/$(1).tcl $(COMMON_TCL) $(TOP_SDC) $(top_input_$(1))
 $(TOP)/results/$(1).odb: $(TOP)/stamps/$(1).hash
 	@mkdir -p $(TOP)/results $(TOP)/reports $(TOP)/logs
 	env $(top_env) $(PNR) flow/itof_top/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
@@ -134,14 +146,29 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 top: $(TOP)/results/$(lastword $(TOP_STAGES)).odb
 
-# PICTURES AND EARLY SIGN-OFF
+# PICTURES
 picture: $(LANE)/results/place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LANE)/results/place.def LAYOUT_LEFS= \
 	    PICTURE=$(LANE)/reports/fit_lane_placed.png openroad -exit -no_splash scripts/layout_picture.tcl \
 	    > $(LANE)/logs/picture.log 2>&1
 
-early: $(LANE)/results/place.odb
+# CHECKS
+# The floorplan check must pass on both levels and fail on each damaged copy of
+# the top's layout.
+KIT_LEFS = --lef $(TECH_LEF) --lef $(SC_LEF)
+TOP_LEFS = $(KIT_LEFS) --lef $(SRAM_LEF) --lef $(LANE)/results/fit_lane.lef
+
+check-floorplan: $(LANE)/results/place.odb $(TOP)/results/place.odb
+	python3 scripts/check_floorplan.py --level fit_lane --def $(LANE)/results/place.def \
+	    --start-def $(LANE)/results/scan.def $(KIT_LEFS)
+	python3 scripts/check_floorplan.py --level itof_top --def $(TOP)/results/place.def $(TOP_LEFS)
+
+check-floorplan-bad: $(TOP)/results/place.odb
+	python3 scripts/check_floorplan_damage.py --def $(TOP)/results/place.def -- --level itof_top $(TOP_LEFS)
+
+early: $(LANE)/results/place.odb $(TOP)/results/place.odb
 	signoff run signoff/fit_lane.toml --early $(LANE)/results/place.def
+	signoff run signoff/itof_top.toml --early $(TOP)/results/place.def
 
 clean-lane:
 	rm -rf $(LANE)

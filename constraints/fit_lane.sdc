@@ -18,13 +18,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST CONTROLS
+# test_mode reaches nothing inside the lane, since its reset arrives synchronized.
 if {$mode eq "func"} {
-    # Function mode holds both scan controls low.
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    # Function mode holds scan_en low.
+    set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-    # Shift mode holds both scan controls high.
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # Shift mode holds scan_en high.
+    set_case_analysis 1 [get_ports scan_en]
 }
 
 # PORT ENVIRONMENT

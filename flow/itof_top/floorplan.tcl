@@ -8,22 +8,26 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 # BANDS, SOUTH TO NORTH
 set lane_master [[ord::get_db] findMaster fit_lane]
 set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+if {$lane_master eq "NULL"} {
+  utl::error FLW 100 "no abstract of fit_lane was read"
+}
 set lane_side [um [$lane_master getWidth]]
 set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
 if {abs([um [$lane_master getHeight]] - $lane_side) > 0.01} {
-  utl::error FLW 1 "fit_lane is not square"
+  utl::error FLW 101 "fit_lane is not square"
 }
 if {$lane_side > 800.0} {
-  utl::warn FLW 2 "fit_lane is $lane_side um, over the 800 um that the outline allows for"
+  utl::warn FLW 102 "fit_lane is $lane_side um, over the 800 um that the outline allows for"
 }
 
 set collector_band 70.0
 set lane_bottom $collector_band
 set lane_top [expr {$lane_bottom + $lane_side}]
 
-# An SRAM top edge 0.8 um above a multiple of the 6.9 um routing grid routes
-# cleanly here, so the dispatcher band grows to the next such edge.
+# SRAMs whose top edge lies 0.8 um above a multiple of the 6.9 um global routing
+# cell (15 met2 tracks) route cleanly on this kit, where 2.5 and 3.6 um overflowed.
+# The dispatcher band grows to the next such edge.
 set gcell 6.9
 set gcell_offset 0.8
 set dispatcher_min 176.36
@@ -40,7 +44,7 @@ set die_height [expr {ceil(($row_a_top + $input_band_min) / 10.0) * 10.0}]
 set die_width [expr {round(1.6 * $die_height / 10.0) * 10.0}]
 set die_area [expr {$die_width * $die_height / 1e6}]
 if {$die_area > 7.0} {
-  utl::error FLW 3 "outline $die_width x $die_height um is [format %.3f $die_area] mm2, over 7 mm2"
+  utl::error FLW 103 "outline $die_width x $die_height um is [format %.3f $die_area] mm2, over 7 mm2"
 }
 
 utl::report "outline [format {%.2f x %.2f um, %.3f mm2, %.3f:1} $die_width $die_height $die_area [expr {$die_width / $die_height}]]"
@@ -68,12 +72,15 @@ set channel 25.0
 set lane_pitch [expr {floor(($lane_side + $channel) / $track_x + 1e-6) * $track_x}]
 set lane_span [expr {3 * $lane_pitch + $lane_side}]
 set lane_west [expr {round(($die_width - $lane_span) / 2.0 / $track_x) * $track_x}]
+if {$lane_west < $core_margin_x} {
+  utl::error FLW 109 "four lanes of $lane_side um do not fit in a die $die_width um wide"
+}
 set lanes [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fit_lane"} continue
   $inst getName
 }]]
 if {[llength $lanes] != 4} {
-  utl::error FLW 4 "expected four fit_lane instances, found [llength $lanes]"
+  utl::error FLW 104 "expected four fit_lane instances, found [llength $lanes]"
 }
 set column 0
 foreach name $lanes {
@@ -89,6 +96,12 @@ foreach name $lanes {
 # the read registers under each macro.
 set sram_west 340.0
 set sram_gap 60.0
+set halo 4.0
+set fence_depth 16.0
+set sram_east [expr {$sram_west + 4 * $sram_width + 3 * $sram_gap}]
+if {$die_width - $core_margin_x - $sram_east < $halo + $fence_depth} {
+  utl::error FLW 106 "no room east of the SRAM rows for the last read address fence"
+}
 set row_bottom(0) $row_a_bottom
 set row_bottom(1) $row_b_bottom
 set placed_srams 0
@@ -96,10 +109,10 @@ foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $sram_master} continue
   set name [$inst getName]
   if {![regexp {g_macro\W*(\d+)} $name -> index] || $index > 7} {
-    utl::error FLW 5 "cannot tell the buffer and bank of SRAM $name"
+    utl::error FLW 105 "cannot tell the buffer and bank of SRAM $name"
   }
   if {[info exists sram_at($index)]} {
-    utl::error FLW 8 "SRAMs $sram_at($index) and $name both read as macro $index"
+    utl::error FLW 108 "SRAMs $sram_at($index) and $name both read as macro $index"
   }
   set sram_at($index) $name
   set column [expr {$index % 4}]
@@ -108,15 +121,11 @@ foreach inst [$block getInsts] {
   incr placed_srams
 }
 if {$placed_srams != 8} {
-  utl::error FLW 7 "expected eight SRAMs, found $placed_srams"
-}
-set sram_east [expr {$sram_west + 4 * $sram_width + 3 * $sram_gap}]
-if {$die_width - $core_margin_x - $sram_east < 14.0} {
-  utl::error FLW 6 "rows east of the SRAMs would be under 14 um wide"
+  utl::error FLW 107 "expected eight SRAMs, found $placed_srams"
 }
 
 # ROWS AND TAPS
-set halo 4.0
+# Row pieces under 14 um would get no tap, so none are kept.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
@@ -124,10 +133,6 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
 # Read data leaves a macro after the falling edge and must reach its capture
 # register in half a cycle, and the read address comes in on the east edge.
 # Both register sets are fenced beside their own macro.
-proc sequential {inst} {
-  return [[$inst getMaster] isSequential]
-}
-
 proc registers_behind {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return {} }
@@ -135,7 +140,7 @@ proc registers_behind {iterm depth} {
   foreach driver [$net getITerms] {
     if {![$driver isOutputSignal]} continue
     set inst [$driver getInst]
-    if {[sequential $inst]} {
+    if {[[$inst getMaster] isSequential]} {
       lappend found $inst
     } elseif {$depth > 0} {
       foreach input [$inst getITerms] {
@@ -155,7 +160,7 @@ proc registers_after {iterm depth} {
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
     set inst [$load getInst]
-    if {[sequential $inst]} {
+    if {[[$inst getMaster] isSequential]} {
       lappend found $inst
     } elseif {$depth > 0} {
       foreach output [$inst getITerms] {
@@ -184,7 +189,6 @@ proc fence {name insts box} {
   utl::report "fence $name: $count registers in [format {%.1f %.1f %.1f %.1f} {*}$box]"
 }
 
-set fence_depth 16.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
   regexp {g_macro\W*(\d+)} [$inst getName] -> index
@@ -221,8 +225,10 @@ foreach bottom [list $row_a_bottom $row_b_bottom] {
 }
 
 # PINS
-set layer_horizontal met3
-set layer_vertical met2
+# The streams enter on the north edge and leave on the south. The west edge
+# takes clk at the height of the dispatcher band, where its trunk runs, the
+# reset and scan ports beside it, and the APB beside the register interface
+# in the west corridor.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -240,7 +246,7 @@ set_io_pin_constraint -pin_names [port_names {rst_n scan_* test_mode}] \
   -region left:[expr {$lane_bottom}]-[expr {$row_b_bottom}]
 set_io_pin_constraint -pin_names [port_names {pclk presetn apb_*}] \
   -region left:[expr {$row_b_bottom}]-[expr {$row_a_top}]
-place_pins -hor_layers $layer_horizontal -ver_layers $layer_vertical -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers met3 -ver_layers met2
 
 # CHECKPOINT
 save_checkpoint floorplan

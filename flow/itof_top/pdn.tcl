@@ -1,4 +1,4 @@
-set checkpoint floorplan
+set checkpoint scan
 source $::env(FLOW_DIR)/common/load.tcl
 run_hook pdn
 
@@ -9,8 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Every met5 strap runs out to both the west and the east edge, where the
-# supply is fed, so no strap hangs from one end only.
+# Every met5 strap runs from the west to the east edge and is fed at both ends.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
@@ -20,10 +19,11 @@ add_pdn_connect -grid core -layers {met4 met5}
 
 # LANES AND SRAMS
 # Both have their supply on met4 (the lanes' straps, the SRAMs' ring sides),
-# which the met5 straps cross and join.
-define_pdn_grid -name lanes -macro -cells {^fit_lane$} -halo 2.0 -grid_over_boundary
+# which the met5 straps cross and join. The core straps stop at the same 4 um
+# halo as the rows, which keeps their ends clear of the met5 straps.
+define_pdn_grid -name lanes -macro -cells {^fit_lane$} -halo 4.0 -grid_over_boundary
 add_pdn_connect -grid lanes -layers {met4 met5}
-define_pdn_grid -name srams -macro -cells {^sky130_sram_2kbyte_1rw1r_32x512_8$} -halo 2.0 -grid_over_boundary
+define_pdn_grid -name srams -macro -cells {^sky130_sram_2kbyte_1rw1r_32x512_8$} -halo 4.0 -grid_over_boundary
 add_pdn_connect -grid srams -layers {met4 met5}
 
 pdngen

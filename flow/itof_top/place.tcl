@@ -1,4 +1,4 @@
-set checkpoint global_place
+set checkpoint stitch
 source $::env(FLOW_DIR)/common/load.tcl
 run_hook place
 
@@ -13,6 +13,11 @@ improve_placement
 # repaired once more behind it.
 estimate_parasitics -placement
 repair_design
+
+# SETUP
+# The reset nets cross the whole die from the west edge, and only timing
+# repair gives them a tree shallow enough for recovery.
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -31,8 +31,8 @@ covers it. Testbench runs are named by their plusarg (``+test=NAME``).
        384,000 um2.
      - First synthesis record of the lane in ``runs/`` (cells and area against
        22,000 cells and 384,000 um2). Every testbench run compares results bit
-       for bit with the reference model, which also shows convergence in four
-       iterations.
+       for bit with the reference model, and ``model/fit_error.py`` shows
+       convergence in four iterations.
    * - R2
      - moderate
      - With six contexts the entry slots free up unevenly (entries four slots
@@ -106,8 +106,8 @@ covers it. Testbench runs are named by their plusarg (``+test=NAME``).
        under the 18.4 Mpixel/s needed, yet it was the fallback for an
        oversized lane.
      - E is 2, or 4 if synthesis calls for it, and the RTL rejects values
-       other than 1, 2 and 4. The column-sum formulation ends the phase update
-       at cycle 16 at E = 2.
+       other than 1, 2 and 4. The column-sum formulation writes the phase
+       back at the end of cycle 14 at E = 2 (18 at E = 1), inside the bound.
      - First synthesis record in ``runs/`` (E and the reason).
        ``+test=workload`` cycles per pixel.
    * - R9

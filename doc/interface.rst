@@ -165,8 +165,9 @@ served once the domain leaves reset.
   it has drained.
 * A CTRL write with COMMIT = 1 completes with no wait state and starts the
   same handshake in the background. TPL_BUSY reads 1 from then until the
-  commit pass has ended, which takes about 5,700 ``clk`` cycles. A commit
-  issued while the engine drains starts once it has drained.
+  commit pass has ended and the handshake has returned to idle, at most 6,200
+  ``clk`` cycles after the write with the engine idle. A commit issued while
+  the engine drains starts once it has drained.
 * A refused transfer completes with ``apb_pslverr`` high and changes nothing,
   including the other fields of the same word. A refused read returns 0.
 * Reserved bits read 0 and ignore writes. ``apb_prdata`` is undefined outside
@@ -206,7 +207,7 @@ STATUS
 =====  ==============  ======  ======  ===========================================================
 bit    field           access  reset   meaning
 =====  ==============  ======  ======  ===========================================================
-0      ENABLED         RO      0       the ``clk`` side is running a pass, synchronized back
+0      ENABLED         RO      0       the ``clk`` side is running, synchronized back
 1      IDLE            RO      0       the ``clk`` side is not running and holds no pixel
 2      TPL_BUSY        RO      0       a template handshake or commit pass is in progress
 3      TPL_VALID       RO      0       a commit has completed since the last template write or ``clk`` reset
@@ -220,8 +221,8 @@ to three ``pclk`` cycles. CLK_IN_RESET resets to 1 and falls two to three
 because until then the ``pclk`` side cannot know the state of the ``clk``
 domain. Its fall is not a rising edge, so it never sets CLK_RESET_SEEN.
 
-TPL_VALID is cleared by a completed template write, by CLK_IN_RESET and by
-``presetn``, and set when a commit pass ends. PIXEL_COUNT and FRAME_COUNT
+TPL_VALID is cleared when a template write is accepted, by CLK_IN_RESET and
+by ``presetn``, and set when a commit pass ends. PIXEL_COUNT and FRAME_COUNT
 are copies of ``clk``-side counters, taken by a handshake that repeats
 continuously, so a read returns a value at most 16 ``pclk`` cycles old. After
 IDLE has read 1, a read 16 ``pclk`` cycles later returns the final count of the
@@ -243,9 +244,9 @@ bits       content
 
 The host normally writes ``s_j = v_(j+1) - v_j`` with the index taken modulo
 64, but the slope is used as written. After all entries are written, a commit
-prepares the column sums and the template first harmonic. The engine uses the
-table only after a commit, so TPL_VALID must read 1 before ENABLE is set.
-ENABLE can be set with TPL_VALID = 0, but the results are then not defined.
+prepares the column constants and the template first harmonic. The host must
+see TPL_VALID = 1 before it sets ENABLE. The hardware does not check this, and
+the results of a run started without a committed template are not defined.
 
 Refused transfers
 ~~~~~~~~~~~~~~~~~
@@ -266,8 +267,9 @@ CLK_IN_RESET rises during a handshake              TEMPLATE write in progress   
 "Setting ENABLE" is a CTRL write of ENABLE = 1 while ENABLE reads 0. A CTRL
 write of ENABLE = 1 while it is already 1 changes nothing and completes
 normally. Setting ENABLE while TPL_BUSY = 1 is accepted, and the run starts
-once the commit pass has ended. Clearing ENABLE is never refused. Writes to STATUS and reads of
-TEMPLATE never need the ``clk`` domain and are never refused.
+once the commit pass has ended. Clearing ENABLE is never refused. Writes to
+STATUS and reads of TEMPLATE never need the ``clk`` domain and are never
+refused.
 
 Enable and disable
 ------------------

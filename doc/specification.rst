@@ -19,16 +19,16 @@ Function and pipeline
 
 A pixel's job is its 96 sample bits, its 64-bit calibration word and its
 10-bit index in the row, 170 bits in all. The dispatcher deals jobs to the
-four lanes in a fixed rotation, by a sequence number modulo 4 that is cleared
-only when a run starts. Each lane returns results in job order, so the
-collector reads the lanes in the same rotation and the output stays in pixel
-order without a reorder buffer. Because a lane takes a job only when it has
-reserved a result slot for it, the rotation cannot deadlock.
+four lanes in a fixed rotation (lane 0, 1, 2, 3, 0 and so on), which only
+``rst_n`` resets. Each lane returns results in job order, so the collector
+reads the lanes in the same rotation and the output stays in pixel order
+without a reorder buffer. A lane takes a job only when it has reserved a
+result slot for it, so the rotation cannot deadlock.
 
 A lane with E sample evaluators finishes a pixel every 32/E cycles. E is the
 parameter ``EVALUATORS`` of ``fit_lane``. It is 2, and the RTL accepts only 1,
-2 and 4. The rates compare as follows with one VGA head at 30 frames and two
-modulation frequencies (640 x 480 x 30 x 2 = 18.4 Mpixel/s):
+2 and 4. One VGA head at 30 frames and two modulation frequencies needs
+640 x 480 x 30 x 2 = 18.4 Mpixel/s:
 
 ==  ==================  =================  ============
 E   cycles per pixel    engine rate        margin
@@ -39,115 +39,113 @@ E   cycles per pixel    engine rate        margin
 ==  ==================  =================  ============
 
 E = 4 is kept for the case that synthesis asks for a shallower loop, never to
-save area. The sustained workload run of the testbench must measure at most
-4.0 cycles per pixel at E = 2.
-
-Number formats
---------------
-
-The formats of the stream words and of the template are given in the
-interface, sections Sample word, Calibration word, Result word and Template
-word. Inside the engine we use the following.
-
-================  ==========  =============================================================
-quantity          format      notes
-================  ==========  =============================================================
-phase             16-bit u    65536 = one turn, table index = [15:10], fraction f = [9:0]
-amplitude A       Q12.4 u     16 bits, in sample LSBs
-template v, s     16-bit s    1.0 = 2^14
-sine, cosine      Q1.14 s     64-entry table, used by the finish
-================  ==========  =============================================================
-
-Sample k is modelled as ``x_k = B + A * T(phase + k * 8192)``, so it reads
-table entry ``(i + 8k) mod 64`` with the common fraction f. All eight lookups
-of one iteration therefore read the eight entries of one table column (the low
-three index bits) in rotated order, and they share f.
+save area. The workload run of the testbench must measure at most 4.0 cycles
+per pixel at E = 2. The top level is faster than the lanes, so it never sets
+the rate: the dispatcher can deal one pixel in 1.25 cycles and the collector
+can deliver one result in 1.5 cycles.
 
 Fit lane
 --------
 
-The lane keeps the per-sample work to two products. Each evaluator reads value
-v and slope s of its sample's entry and accumulates x.v and x.s. The sum of
-x.T over the iteration then follows as the sum of x.v plus f times the sum of
-x.s, and every model and Jacobian sum of the iteration follows from these two
-sums, from the template-only column sums, the sample sum and A. This is the same
-result as interpolating each sample, at an eighth of the multipliers.
+Sample k is modelled as ``x_k = B + A * T(phase + k * 8192)`` with one turn
+= 65536 phase units. The table index is phase bits [15:10] and the fraction f
+is bits [9:0], so sample k reads table entry ``(i + 8k) mod 64`` with the
+common fraction. All eight lookups of one iteration therefore read the eight
+entries of one table column c (phase bits [12:10]) in rotated order.
 
-The Gram matrix of the columns (T', T, 1) depends only on the column and f.
-We eliminate the offset column with the sample mean (the division by 8 is a
-shift) and keep the centred 2x2 form. Its entries, determinant and inverse are
-prepared at commit for each of the eight columns, and interpolated in f from
-the phase while the samples are still accumulating.
+We use this to keep the per-sample work to two products. Each evaluator reads
+value v and slope s of its sample's entry and accumulates x.v and x.s. Since
+``T = v + f s``, every model and Jacobian sum of the iteration follows from
+these two sums, the template-only column sums and A. This is the same result
+as interpolating each sample, at an eighth of the multipliers.
+
+The offset column is removed by subtracting the sample mean, so B never enters
+the phase or amplitude step, and the lane neither computes nor returns it.
+The remaining centred 2x2 Gram matrix of a column is a shear of its f = 0
+form with determinant 1, so its determinant does not depend on f, and the
+inverse of each column's matrix is a constant computed once, at commit.
 
 Units
 ~~~~~
 
 * Intake. Two staging entries, kept in arrival order. A job is taken into a
-  free entry and its starting estimate is computed there: phase from the first
-  harmonic of the eight samples less the template's own first-harmonic phase,
-  and amplitude from its magnitude times the template gain. The latency is 18
-  cycles.
-* Context store. C = 3E entries holding samples, calibration word, index,
-  sample sum, phase, amplitude and iteration count. Each entry is behind its
-  own clock gate.
+  free entry, and 18 cycles later its starting phase and amplitude are ready.
+* Context store. C = 3E entries. Each has a job word (samples, calibration,
+  index, sample sum) and a state word (phase, amplitude, iteration count),
+  each behind its own clock gate, and a valid bit that ``rst_n`` resets.
 * Template table. 64 entries of value and slope, written from the template
-  bus, and the column constants computed at commit.
+  bus, and the eight columns' constants computed at commit.
 * E sample evaluators. Table read, the two products and their accumulators.
-* Solve and update. Template-only terms from the phase, residual sums, the
-  centred right-hand side, the 2x2 solve and the updates of phase and
-  amplitude. The amplitude's reciprocal comes from a normalized table lookup,
-  which is enough for a Gauss-Newton step.
-* Finish. The fourth update writes nothing back to the context. One cycle
-  before it, the pixel's calibration word and index are copied into the finish
-  register and the context passes to the intake. The fourth phase and
-  amplitude then go straight to the finish, which adds the phase offset,
-  applies the eighth-harmonic cyclic-error correction and the gain, and writes
-  the 42-bit result five cycles later.
-
-The offset never enters the step. Centring the samples and the template
-columns on their means removes it from the 2x2 system exactly, so the lane
-neither computes nor returns it.
+* Solve and update. The template-only terms, the residual correlations, the
+  2x2 solve and the updates of phase and amplitude.
+* Finish. Adds the phase offset, applies the eighth-harmonic cyclic-error
+  correction and the gain, and writes the 42-bit result five cycles after the
+  fourth update.
+* Result buffer. 4E entries, the last of them the output register.
 
 Context rotation
 ~~~~~~~~~~~~~~~~
 
-Contexts issue in turn, each for 8/E cycles, so a context issues again
-C x 8/E = 24 cycles after its last issue start and holds its pixel for
-4 x 24 = 96 cycles. C contexts each finishing a pixel every 96 cycles give
-3E / 96 = E / 32 pixels a cycle, which is the stated rate.
+Contexts issue in turn, each for a slot of L = 8/E cycles, so a context issues
+again C x L = 24 cycles later and holds its pixel for 4 x 24 = 96 cycles. C
+contexts each finishing a pixel every 96 cycles give 3E / 96 = E / 32 pixels a
+cycle, which is the stated rate.
 
-A new pixel enters a context in the slot where that context's previous pixel
-leaves (the cycle in which its calibration and index are copied to the
-finish), and from that slot on the context belongs to the intake's write. The
-slots free up at uneven intervals (12 to 28 cycles apart at E = 2), which the
-two staging entries absorb.
+The fourth update writes nothing back. In its write-back cycle the context's
+calibration word and index are copied to the finish (``fin_load``), the
+staged job is taken into the same context, and one cycle later the fourth
+phase and amplitude go straight to the finish. A pixel therefore never reads
+or writes a context that already belongs to the next pixel. Slots free up at
+uneven intervals (12 to 28 cycles apart at E = 2), which the two staging
+entries absorb. Every pixel stays exactly 96 cycles from take to its fourth
+write-back and takes happen in intake order, so results leave in job order.
+
+A job holds its result reservation from acceptance until its result leaves.
+The shortest lane latency is 121 cycles (18 intake, 96 loop, 1 to the finish,
+5 finish, 1 result register), so a lane needs ceil(123 E / 32) = 4E
+reservations to keep its rate. At E = 2 a depth of 7 gave 17.7 cycles a pixel
+and a depth of 8 gave 16.0.
 
 Loop schedule
 ~~~~~~~~~~~~~
 
-A pixel's phase update must be ready at most 24 cycles after the first table
-lookup of that iteration, because the same context issues again then. Only the
-phase carries this bound, since the amplitude is needed later in the next
-iteration. At E = 2 the schedule is:
+A pixel's new phase must be in its context before the context's next issue
+read, 23 cycles after the first table lookup of the iteration (cycle 0). The
+amplitude is written in the same cycle, so it meets the same bound.
 
-===============================================================  ======  ==========
-step                                                             cycles  last cycle
-===============================================================  ======  ==========
-issue of eight samples, two a cycle, with table read             4       3
-the two products (two stages) and accumulation                   3       6
-interpolated sums (f times the sum of x.s)                       2       8
-residual sums and centred right-hand side                        2       10
-2x2 numerators                                                   3       13
-step (numerator times the reciprocal prepared from the phase)    2       15
-phase update and write-back                                      1       16
-spare                                                            7       23
-===============================================================  ======  ==========
+=================  ===========================================================================
+iteration cycle    work
+=================  ===========================================================================
+-1                 issue read of the context and its column's constants
+0 to L-1           table read and sample select
+1 to L+2           evaluator multiply (two stages) and accumulation
+0 to 5             template-only terms, amplitude reciprocal, model sums W and gains K
+L+3                residual correlations rho = evaluator sums - W
+L+4                scale by the amplitude's size and saturate
+L+5, L+6           the four products of the 2x2 solve (two shared multipliers)
+L+7, L+8           phase numerator, shift and saturate, amplitude numerator
+L+9                rounding, clamp and dark freeze of the phase step, amplitude shift
+L+10               new phase and amplitude written back, or ``fin_load`` after iteration 4
+L+11               ``fin_valid`` with the fourth phase and amplitude
+=================  ===========================================================================
 
-The template-only terms, the determinant and the two reciprocals run in
-parallel from cycle 0 and are ready by cycle 10. The table read (index add and
-a 64-to-1 select) and the normalizer (leading-zero count and shift) are the
-single-stage rows most likely to exceed six levels. Each takes a second stage
-from the spare if it does.
+The template-only path has its last gain ready in cycle 7 for every E, before
+it is needed at L+5. Every shared multiplier works on an even and odd cycle
+pair and slots are at least 2 cycles long, so no two iterations meet on one.
+
+==  ==  ========  ===========  =============  ===================  ======
+E   L   contexts  last lookup  sums complete  phase written (end)  spare
+==  ==  ========  ===========  =============  ===================  ======
+1   8   3         7            10             18                   4
+2   4   6         3            6              14                   8
+4   2   12        1            4              12                   10
+==  ==  ========  ===========  =============  ===================  ======
+
+The deepest single stages are the evaluator's first multiply stage, the table
+read at cycle 0 (a 64-to-1 select and the 8-to-1 sample select), the
+amplitude normalizer (leading-zero count and shift), the (E+1)-operand 34-bit
+sum at L+3 and the 44-bit shift at L+8. Any of them can take a second stage
+from the spare cycles.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -173,206 +171,261 @@ Template commit
 ~~~~~~~~~~~~~~~
 
 A commit streams the 64 entries once, in index order, on 64 consecutive
-cycles. From the stream it forms, for each of the eight columns, the sums of v
-and of s and the centred Gram entries with their inverse, and for the whole
-table the first harmonic (phase and gain for the intake). The harmonic's part
-ends 95 + n cycles after entry 0, where n (0 to 18) is the number of
-normalization shifts, so at most 113 cycles, or after 68 cycles for a template
-with no first harmonic. The column constants are formed by one shift-and-add
-unit, one bit a cycle, so the whole pass is far longer than the harmonic's part
-(its length is given in the interface, section Transfers). ``tpl_busy``
-stays high until every constant is in place.
+cycles, into the first-harmonic unit. The column constants are then formed
+column by column by one serial shift-and-add unit with a 52-bit accumulator
+and a restoring divider, one bit a cycle, because the commit has time to spare
+and area does not. A column takes at most about 750 cycles, so the pass takes
+at most about 6,100 cycles (5,670 for the test template). ``tpl_busy`` is high
+from the cycle after ``tpl_commit`` until both parts are done.
 
 Lane arithmetic
 ---------------
 
-The reference model fixes every result bit for bit. The RTL of each unit is
-compared with it, and the formulas below are the model's.
+The reference model fixes every result bit for bit. The formulas below are the
+model's. Every ``>>`` is an arithmetic shift (floor) unless rounding is named.
 
-Tables
-~~~~~~
+Formats and widths
+~~~~~~~~~~~~~~~~~~
 
-Two constant tables are computed by the model and written into the RTL.
+=====================================  ====================================  =====
+quantity                               format                                bits
+=====================================  ====================================  =====
+sample x                               unsigned LSB                          12
+template v, s                          signed, 1.0 = 2^14                    16
+phase                                  unsigned, 65536 a turn                16
+amplitude A                            unsigned Q12.4                        16
+sample sum                             unsigned                              15
+column sums Sv, Ss                     signed                                19
+p, q, r                                signed, wrapped                       25
+m11, m12, m22                          signed mantissas, shared exponent e   17
+column exponent e                      unsigned, 0 for a degenerate column   5
+evaluator sums Sxv, Sxs                signed, exact                         31
+model sums W1, W2                      signed                                34
+rho0, rho2 after scaling               signed, saturated                     25
+H1, H2                                 signed                                26
+J1, J2 and K1, K2                      signed                                18
+amplitude reciprocal mA                unsigned, about 2^30 / mantissa       16
+numerators Zp, Zd                      signed                                44
+phase step                             signed, clamped to 2,048              13
+=====================================  ====================================  =====
 
-===========  =======  ===============================================================  ==========================
-table        entries  entry n                                                          used by
-===========  =======  ===============================================================  ==========================
-sine         64       floor(16384 sin(2 pi n / 64) + 0.5), Q1.14, cosine(n) =           template harmonic, finish
-                      sine(n + 16 mod 64)
-arctangent   14       floor(atan(2^-n) 2^18 / (2 pi) + 0.5), in 2^-18 turn             CORDIC
-===========  =======  ===============================================================  ==========================
+Column constants
+~~~~~~~~~~~~~~~~
 
-CORDIC
-~~~~~~
+For column c (entries j = c + 8m, m = 0 to 7), with exact integer sums:
 
-One vectoring CORDIC module serves both the template harmonic and the intake,
-with one instance in the harmonic unit and one in each intake entry. It takes
-20-bit signed x and y and an 18-bit angle (2^18 a turn), and runs one
-iteration a cycle.
+* Sv and Ss are the sums of v and s, and Svv, Svs and Sss the sums of their
+  products.
+* p = (8 Svv - Sv^2) >> 11, q = (8 Svs - Sv Ss) >> 11 and
+  r = (8 Sss - Ss^2) >> 11, each wrapped to 25 bits.
+* D = pr - q^2 exactly. With nD its bit length and nN that of the largest of
+  p, q and r, the exponent is e = nD - nN - 5.
+* mD = floor(2^30 / Dn), where Dn is the top 16 bits of D. Then
+  m11 = (r mD) >> (nN - 1), m12 = (q mD) >> (nN - 1) and
+  m22 = (p mD) >> (nN - 1).
+* A column with D of 0 or less, or e below 1, is degenerate. Its m terms and e
+  are 0, so both steps are 0 and a pixel on it keeps its starting estimate.
 
-* A vector with x < 0 is first turned by half a turn, by a ones' complement of
-  x and y and an inversion of angle bit 17. The one-LSB error this leaves is far
-  below the sample resolution.
-* Iterations 0 to 13 rotate towards y = 0 with arithmetic (floor) shifts.
-* The magnitude is x after eleven iterations. Its gain of 1.64676 is never
-  divided out, because the template magnitude comes from the same unit after
-  the same number of iterations and only their ratio is used.
-* The 16-bit phase is angle bits [17:2]. The start angle carries 2'b10 in its
-  two low bits, so this rounds to nearest.
+One iteration
+~~~~~~~~~~~~~
 
-Template harmonic
-~~~~~~~~~~~~~~~~~
+1. Sxv and Sxs are the exact sums of x v and x s over the column. Evaluator e
+   in slot cycle t reads column entry m = e L + t and the sample
+   k = (m - phase[15:13]) mod 8 that lands on it, so the sums do not depend on
+   E.
+2. H1 = p + ((f q) >> 10), H2 = q + ((f r) >> 10),
+   J1 = m22 + ((f m12) >> 10) and J2 = m12 + ((f m11) >> 10).
+3. A' = max(A, 32), nA is its bit length, sA = max(0, nA - 8) and
+   half = (1 << sA) >> 1. mA is the reciprocal of A' left-justified to 16
+   bits.
+4. W1 = ((sum Sv) >> 3) + ((A H1) >> 10) - half, and W2 the same with Ss and
+   H2.
+5. K1 = (J1 mA) >> 15 and K2 = (J2 mA) >> 15.
+6. rho0 = sat25((Sxv - W1) >> sA) and rho2 = sat25((Sxs - W2) >> sA). The
+   shift keeps bright pixels within 25 bits, and half makes it round to
+   nearest.
+7. Zp = K1 rho2 - K2 rho0 and Zd = m11 rho0 - m12 rho2.
+8. The phase step is Zp shifted right by e + nA - sA - 1, rounded half up and
+   clamped to 2,048 phase units (two table entries). It is 0 while A is below
+   32 (2 LSB), so a dark pixel keeps its phase. The new phase is taken modulo
+   2^16.
+9. The amplitude step is Zd shifted right by e + 10 - sA, rounded half up. The
+   new amplitude is held within 0 to 0xFFFF.
 
-During the commit the harmonic unit takes the value half of each entry and
-forms the first harmonic V1 = sum of v_j (cos_j - i sin_j) in 36-bit
-accumulators. It then shifts both parts one bit a cycle until each fits 18
-signed bits and at least one does not fit 17 (a shift s of -17 to 18), runs
-the CORDIC with start angle 2, and divides 2^30 by the magnitude M (107,000 to
-305,000) with a 14-cycle restoring divider.
+The fixed point of the iteration is rho0 = rho2 = 0 whatever the precision of
+the inverse and the reciprocals, so those set only the rate of convergence.
+The step clamp of 2,048 was chosen from runs with 1,024 to 8,192: 1,024 fails
+for start errors beyond 4,096 units, and 2,048 and above give the same result
+for amplitudes of 20 LSB or more.
 
-* ``tpl_phase`` is the argument of V1.
-* ``tpl_gain`` holds a shift code in [15:11] and a mantissa fraction in
-  [10:0]. The mantissa is the top 12 bits of the quotient, with h = 0, 1 or 2
-  low bits dropped, and the code is s - h. A code of 0 or less holds the gain
-  at its largest value (0x0FFF).
-* A template with V1 = 0 gives ``tpl_phase`` = 0 and ``tpl_gain`` = 0, so every
-  starting amplitude is 0.
+Reciprocals
+~~~~~~~~~~~
 
-All results change together in one cycle, 95 + abs(s) cycles after entry 0 (at
-most 113), or 68 cycles after it when V1 = 0.
+The commit divides exactly. The amplitude's reciprocal sits in the loop and
+comes from a 32-segment chord table instead. Its input y is normalized to
+[2^15, 2^16), with segment i = y[14:10] and remainder d = y[9:0]. The table
+holds base[i] = round(2^30 / (2^15 + 1024 i)) for i = 0 to 32 and
+slope[i] = base[i] - base[i+1] (260 to 993). The result is
+base[i] - ((slope[i] d) >> 10), at most about 2^-11 above the exact value,
+three cycles later.
 
 Starting estimate
 ~~~~~~~~~~~~~~~~~
 
-The intake forms the eight-point first harmonic X1 of the samples in 1/16 LSB
-and the sample sum in its first two cycles:
+At commit the harmonic unit forms the template's first harmonic
+V1 = sum of v_j (cos_j - i sin_j) in 36-bit accumulators, shifts both parts
+one bit a cycle until each fits 18 signed bits and one does not fit 17 (a
+shift s of -17 to 18), and finds its argument and magnitude M (107,000 to
+305,000) with the CORDIC. A restoring divider gives floor(2^30 / M) in 14
+cycles. ``tpl_phase`` is the argument. ``tpl_gain`` holds a shift code in
+[15:11] and a mantissa fraction in [10:0]. The mantissa is the top 12 bits of
+the quotient with h = 0, 1 or 2 low bits dropped, and the code is s - h. A
+code of 0 or less holds the gain at 0x0FFF. A template with V1 = 0 gives a
+phase and gain of 0, so every starting amplitude is 0. The results appear
+together 95 + abs(s) cycles after entry 0 (at most 113), or 68 cycles after
+it when V1 = 0.
+
+For each job the intake forms the eight-point first harmonic X1 of the
+samples in 1/16 LSB:
 
 * re = (256 (x0 - x4) + 181 (x1 - x3 - x5 + x7)) >>> 4
 * im = (-256 (x2 - x6) - 181 (x1 + x3 - x5 - x7)) >>> 4
 
-The CORDIC then starts from angle {-tpl_phase, 2'b10}, so its output phase is
-phase0 = atan2(X1) - ``tpl_phase`` modulo 2^16. The magnitude after iteration
-11 is multiplied by the gain mantissa in two halves and shifted:
-amp0 = min(0xFFFF, (2 M m) >> c), with c = ``tpl_gain[15:11]`` and
-m = {c != 0, ``tpl_gain[10:0]``}. This is abs(X1) / (8 abs(c1)) in Q12.4, where c1 is
-the template's first harmonic coefficient. Each entry has its own CORDIC and
-the gain multiplier is shared, so two jobs taken on consecutive cycles both
-finish 18 cycles after they were taken.
+The CORDIC starts from angle {-tpl_phase, 2'b10}, so its output is
+phase0 = atan2(X1) - ``tpl_phase`` modulo 2^16. The magnitude M after eleven
+iterations gives amp0 = min(0xFFFF, (2 M m) >> c), with c = ``tpl_gain[15:11]``
+and m = {c != 0, ``tpl_gain[10:0]``}. Each entry has its own CORDIC and the
+gain multiplier is shared, so two jobs taken on consecutive cycles both finish
+after 18 cycles.
+
+The CORDIC is one vectoring module with 20-bit signed x and y, an 18-bit angle
+(2^18 a turn) and one iteration a cycle. A vector with x below 0 is first
+turned by half a turn (ones' complement of x and y, angle bit 17 inverted).
+Iterations 0 to 13 use arithmetic shifts and the arctangent table
+floor(atan(2^-n) 2^18 / (2 pi) + 0.5). The phase is angle bits [17:2],
+rounded by the 2'b10 in the start angle. The magnitude is taken after eleven
+iterations, and its gain of 1.64676 is never divided out because only the
+ratio of two such magnitudes is used.
 
 The template's 7th and 9th harmonics alias onto the eight-point first
-harmonic, so the start is off by an amount that depends on the template shape.
-Over 20,000 random pixels per template (amplitude 50 to 1,800 LSB) the model
-gives:
+harmonic, so the start error depends on the template shape. Over 20,000
+random pixels per template (amplitude 50 to 1,800 LSB) the model gives, in
+phase units:
 
-=============================  ===========  ==========  ==========  ============
-template                       noise (LSB)  phase rms   phase max   amplitude max
-=============================  ===========  ==========  ==========  ============
-cosine                         0            5.1         86          0.73%
-cosine                         2            34          659         4.0%
-triangle                       2            75          723         9.6%
-unipolar, 0.5 + 0.5 cos^3      2            96          1,484       15%
-square                         0            2,082       3,585       5.5%
-=============================  ===========  ==========  ==========  ============
+==========================  ===========  ==========  ==========
+template                    noise (LSB)  phase rms   phase max
+==========================  ===========  ==========  ==========
+cosine                      2            34          659
+triangle                    2            75          723
+unipolar, 0.5 + 0.5 cos^3   2            96          1,484
+square                      0            2,082       3,585
+==========================  ===========  ==========  ==========
 
-Phase errors are in phase units (65536 a turn). A square template starts up to
-about 20 degrees off, and the fit loop must converge from there.
-
-Column constants and the fit step
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The commit pass forms, for each column, the sums of v and of s over its eight
-entries and the centred Gram terms, and inverts the 2x2 matrix once:
-
-==================  =====  ====================================================================
-constant            bits   definition
-==================  =====  ====================================================================
-sum of v, of s      19     over the column's eight entries
-p, q, r             25     (8 sum(v v) - sum(v)^2) >> 11, and the same for v.s and s.s
-m11, m12, m22       17     r, q and p aligned to their largest and multiplied by 1 / (pr - q^2)
-exponent            5      bit length of pr - q^2, less that of the largest of p, q, r, less 5
-==================  =====  ====================================================================
-
-A column whose determinant is 0 or negative, or whose exponent is below 1,
-gets zero inverse terms, so a pixel on it does not move.
-
-In each iteration the sums of x.v and x.s are accumulated in 31 bits. The
-template-only terms are interpolated linearly in f from the column constants,
-and the residual correlations are taken in 25 bits, saturated, after a right
-shift by the amplitude's bit length less 8. The two gains are 18 bits. The
-phase step is rounded to nearest and clamped to 2,048 phase units (1/32
-turn), and it is 0 while the amplitude is under 32 (2 LSB in Q12.4). The
-amplitude step is rounded to nearest and the amplitude is held within 0 to
-0xFFFF.
-
-The commit divides exactly, by restoring division one quotient bit a cycle,
-because it has time to spare. The amplitude's reciprocal sits in the loop and
-comes from a 32-segment chord table instead. Its input is a 16-bit mantissa
-normalized to [2^15, 2^16), and its output, three cycles later, is about 2^30
-divided by the input and at most about 2^-11 above it.
+A square template starts up to about 20 degrees off, and the loop must
+converge from there.
 
 Finish
 ~~~~~~
 
-* phase_out = (phase4 + offset + ((c8 cos8 + s8 sin8) >>> 14)) mod 2^16,
-  where cos8 and sin8 come from the sine table at n = phase4[12:7]. The shift is
-  a floor, with no rounding constant, and only bits [29:14] of the sum are
-  kept because the phase wraps.
-* amp_out = min(0xFFFF, (A4 gain) >> 14), truncated.
+* phase_out = (phase4 + offset + ((c8 cos8 + s8 sin8) >> 14)) mod 2^16,
+  where cos8 and sin8 come from a 64-entry sine table at n = phase4[12:7].
+  Entry n is floor(16384 sin(2 pi n / 64) + 0.5), and cosine(n) is
+  sine((n + 16) mod 64). Only bits [29:14] of the sum are kept, because the
+  phase wraps.
+* amp_out = min(0xFFFF, (A4 gain) >> 14).
+
+Fit error
+~~~~~~~~~
+
+We compare the lane with a floating-point Gauss-Newton fit on the same
+piecewise-linear template, from the same start, run to convergence, over the
+4,096 pixels of the test vectors. Phase errors are in phase units.
+
+=================  =============================  ======  =========  =========
+amplitude          variant                        pixels  phase rms  phase max
+=================  =============================  ======  =========  =========
+100 LSB or more    lane                           2,853   0.86       41.1
+100 LSB or more    lane with exact reciprocal     2,853   0.38       2.5
+20 to 100 LSB      lane                           1,090   1.02       25.7
+20 to 100 LSB      floating point, 4 iterations   1,090   0.41       9.5
+below 20 LSB       lane                           153     471        4,096
+=================  =============================  ======  =========  =========
+
+The amplitude error is at most 0.14 LSB from 20 LSB up. Two of the four
+pixels off by more than 4 units sit where all eight samples cross a table
+boundary at the same phase, so the piecewise-linear cost has a minimum on each
+side, and the lane ends on the other one. The other two are noisy pixels that
+four iterations do not settle, in floating point either.
 
 Dispatcher
 ----------
 
 Calibration words arrive one per pixel, ahead of their row, and are written
 into the buffer being filled. Samples are joined with the calibration word
-read from the other buffer. The sample path has exactly as many register
-stages as the calibration read, so the join needs no alignment buffer. A buffer
-is released when the last pixel of its row has been dealt.
+read from the other buffer. Each buffer is four SRAMs: the even and odd pixels
+(bank = pixel bit 0, address = pixel bits 9:1, 320 of 512 words used) times
+the low and high halves of the calibration word. Port 0 of a macro is only
+written, by the calibration writer, and port 1 is only read, by the
+dispatcher. Writer and reader never work on the same buffer, so the two ports
+never meet on one address.
 
-Each buffer is four SRAMs: the even and odd pixels (bank = pixel bit 0,
-address = pixel bits 9:1, 320 of 512 words used) times the low and high halves
-of the calibration word. Port 0 of a macro is only written, by the calibration
-writer, and port 1 is only read, by the dispatcher. The writer and the reader
-never work on the same buffer, so the two ports never meet on one address.
+================  ===================================  ========================================
+clk edge          sample path                          calibration read
+================  ===================================  ========================================
+A                 input register                       \-
+I (A+1 or later)  issue, stage 0                       read address and enable registers
+I+1               stage 1                              macro samples the address, data after the
+                                                       falling edge
+I+2               stage 2                              read data register beside the macro
+I+3               job register above the lane, join    \-
+================  ===================================  ========================================
 
-Read data comes after the falling edge, and a register beside each macro takes
-it about half a cycle later. From there the calibration goes through the join
-register above each lane to four lanes at different distances, all through one
-lane netlist.
+The sample path has three registers against the three of the read, so the
+join needs no alignment buffer. The dispatcher holds one job per lane, and
+its slot loop is 5 cycles a lane.
 
-Rows of two pixels or more are dealt without a gap at the row boundary.
+A buffer is marked full at the edge that takes its row's last calibration
+word and released at the edge that issues its row's last pixel. ``cal_ready``
+is high while the buffer that the next word goes to is not full, and
+``sample_ready`` while the buffer of the next sample's row is full. Both use
+next-state values, so rows of two pixels or more pass with no gap at the row
+boundary. A one-pixel row turns a buffer round in 3 cycles, so with two
+buffers such rows pass at 1.5 cycles a pixel against 1.25 for longer rows. At
+E = 2 both are hidden behind the lanes' 4 cycles a pixel.
 
 Collector
 ---------
 
-The collector takes results from the lanes in rotation. It converts phase to
-distance with SCALE0 or SCALE1 of the current frame, counts results into rows
-and rows into frames, sets the row and frame flags and the frequency select,
-and packs the word behind an output skid register. It also keeps the result
-and frame counters that PIXEL_COUNT and FRAME_COUNT show.
+The collector takes one result a cycle from the lane whose turn it is, finds
+its row and frame position, multiplies the phase by the frame's scale in two
+16 x 8 partial products and packs the word. The word enters a four-entry
+output queue whose first entry drives the result port. ``res_ready`` is
+offered to a lane only while a queue credit is free, so the pipeline never
+stalls and ``result_ready`` reaches only the queue and the credit counter
+beside the south pins. The collector also keeps the counters behind
+PIXEL_COUNT and FRAME_COUNT.
 
 Register interface and enable
 -----------------------------
 
-The APB slave on ``pclk`` holds the control, row, frame and scale registers,
-the status and the template window. The register map, the refused transfers
-and the enable rules are given in the interface, sections Register map,
-Refused transfers and Enable and disable. The design choices behind them are:
+The register map, the refused transfers and the enable rules are given in the
+interface, sections Register map, Refused transfers and Enable and disable.
+The design choices behind them are:
 
 * The ``clk`` side copies ROW_LENGTH, FRAME_LENGTH, SCALE0 and SCALE1 when a
   run starts, and only ``rst_n`` resets the copies. Nothing the ``pclk`` side
   does during a run reaches the data path.
-* A run starts only with the engine drained, and it clears the pixel count,
-  both buffers' fill state and the collector's counts. A run therefore always
-  starts at pixel 0 of a frame, which is why the host restarts both streams at
-  a frame start.
+* A run starts only with the engine drained and no template request waiting,
+  and it clears the pixel count, both buffers' fill state and the collector's
+  counts. A run therefore always starts at pixel 0 of a frame, which is why
+  the host restarts both streams at a frame start.
 * Template writes and the commit cross to ``clk`` by a four-phase handshake.
-  Its address and data registers have no reset and change only while no
-  request is outstanding. The ``clk`` side takes a request only when it is
-  not running and holds no pixel, because only it knows this without delay,
-  and it starts no run while a request waits.
-* The state of the ``clk`` domain's reset is synchronized into ``pclk``. While
-  it is seen, ENABLE is held clear and every access that needs the ``clk``
-  domain ends at once with PSLVERR. The status counters cross by a
+  Its command, address and data registers have no reset and change only while
+  no request is outstanding. The ``clk`` side takes a request only when it is
+  not running and holds no pixel, because only it knows this without delay.
+* A register ``alive`` on ``clk``, 0 in reset, is synchronized into ``pclk``.
+  While it reads 0, ENABLE is held clear and every access that needs the
+  ``clk`` domain ends at once with PSLVERR. The status counters cross by a
   handshake that repeats continuously.
 
 Resets
@@ -381,19 +434,22 @@ Resets
 ``rst_n`` resets the ``clk`` domain, lanes included, and ``presetn`` the
 ``pclk`` domain. Each is asserted asynchronously and released through
 ``itof_reset_sync``, so a domain leaves reset two edges of its own clock after
-its port rises. Every flop of a domain has an asynchronous reset except the
-template tables and the template holding registers. The memories have none.
+its port rises. Data paths, the template tables, the template holding
+registers and the count snapshot have no reset, and the memories have none.
 
 Effect of each reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``rst_n`` alone clears everything in flight on ``clk``, the configuration
-  copies and the counters. The template tables become undefined. The ``pclk``
-  side sees the reset, clears ENABLE, records it in CLK_RESET_SEEN and refuses
+  copies and the counters, and leaves the template tables undefined. The
+  ``pclk`` side sees the reset, clears ENABLE, sets CLK_RESET_SEEN and refuses
   the accesses that need ``clk``. The ``pclk`` registers keep their values.
 * ``presetn`` alone returns every register to its reset value, which clears
   ENABLE. The ``clk`` side stops the intake and drains, and the pixels already
-  taken leave with the scales of the run. The template tables are kept.
+  taken leave with the scales of the run. The template tables are kept. A
+  commit pass in flight finishes, and the ``clk`` side remembers that its
+  request was withdrawn, so the old pass can never acknowledge a template
+  write made after the reset.
 
 The interface, section Resets, gives what every port does in each case.
 
@@ -401,40 +457,41 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 An asynchronous reset clears every pipeline at once, so the length is set by
-what the other domain must do before this one leaves reset. A two-flop
-synchronizer needs up to three edges to show a change (one for the phase of
-the edge, two for the flops).
+what the other domain must do before this one leaves reset. A synchronized
+level is seen at the second or third receiving edge.
 
-``rst_n`` must last until the ``pclk`` side has seen it and acted on it,
-because a template request, a counter acknowledge or ENABLE still high when
-the ``clk`` domain leaves reset would start a write or a run by itself:
+``rst_n`` must last until the ``pclk`` side has reacted, because a template
+request, a count acknowledge or ENABLE still high when the ``clk`` side leaves
+reset would start a write or a run by itself:
 
-========================================================================  ==========  ======
-step                                                                      edges       ns
-========================================================================  ==========  ======
-``pclk`` side sees the ``clk`` reset                                       3 pclk     60
-ends the transfer, drops the request and acknowledge, clears ENABLE        1 pclk     20
-need                                                                                  80
-========================================================================  ==========  ======
+=================================================================  ======  ======
+step                                                               pclk    ns
+=================================================================  ======  ======
+phase of the assertion against ``pclk``                            1       20
+CLK_IN_RESET seen                                                  3       60
+request, ENABLE and count acknowledge cleared, PSLVERR answered    1       20
+transfer complete                                                  1       20
+need                                                               6       120
+=================================================================  ======  ======
 
-``presetn`` must last until the ``clk`` side has seen ENABLE fall and has
-finished any template handshake in flight, because a short pulse could let the
-``clk`` side miss the disable while the host restarts the streams:
+``presetn`` must last until the template acknowledge is low again, because the
+``pclk`` side reads it from a synchronizer that starts at 0 after the reset:
 
-========================================================================  ==========  ======
-step                                                                      edges       ns
-========================================================================  ==========  ======
-``clk`` side sees a request raised just before the reset                  3 clk       30
-writes the entry and raises the acknowledge                               1 clk       10
-sees the request low                                                      3 clk       30
-drops the acknowledge                                                     1 clk       10
-need (seeing ENABLE fall, 3 clk, runs in parallel)                                    80
-========================================================================  ==========  ======
+=================================================================  ======  ======
+step                                                               clk     ns
+=================================================================  ======  ======
+phase of the assertion against ``clk``                             1       10
+request seen low (it falls with the reset)                         3       30
+acknowledge low                                                    1       10
+need                                                               5       50
+=================================================================  ======  ======
 
-We fix both minimum lengths at 20 ``clk`` cycles and 8 ``pclk`` cycles, 200 ns
-at the nominal clocks. That is 2.5 times either need. Both clocks must run
-during reset. When both resets overlap, each need is met on its own and the
-order of release is free.
+The ``clk`` side sees ENABLE fall within the same 3 edges. A commit pass in
+flight needs no time, as above. We fix both minimum lengths at 20 ``clk``
+cycles and 8 ``pclk`` cycles, 200 ns at the nominal clocks, which covers the
+longer need (120 ns) with 80 ns to spare. Both clocks must run during reset.
+When the resets overlap, each need is met on its own and the order of release
+is free.
 
 Floorplan
 ---------
@@ -460,7 +517,7 @@ Bands, from south to north:
 ==============  ===========  ==========================================================================
 band            height (um)  contents
 ==============  ===========  ==========================================================================
-collector       70           result pins, collector, output skid register
+collector       70           result pins, collector, output queue
 lanes           780 to 800   four lanes in R0, 25 um channels
 dispatcher      176.36       job registers above each lane's job pins, join, row B read registers, clock trunk
 SRAM row B      416.54       buffer 1, four macros in MX
@@ -469,24 +526,28 @@ SRAM row A      416.54       buffer 0, four macros in MX
 input           about 106    input registers under the north pins, calibration writer
 ==============  ===========  ==========================================================================
 
-The SRAM rows start 340 um from the west edge, with 60 um between macros, and
-end 3,252.4 um from it. The west corridor holds the register interface, the
-``pclk`` domain and the vertical routes. With MX the read data and read clock
-face south, but ``addr1[2:6]`` and ``csb1`` lie on the east edge and
-``addr1[7:8]`` at the north-east corner, so each macro's read address register
-is placed in the gap east of it. The gaps are otherwise kept free of cells for
-the wires.
+The lanes stand on the 0.92 um met2 and met4 track pitch so that their pins
+land on tracks. The SRAM rows start 340 um from the west edge, with 60 um
+between macros, and end 3,252.4 um from it. The west corridor holds the
+register interface, the ``pclk`` domain and the vertical routes.
+
+With MX the read data and read clock face south, but ``addr1[2:6]`` and
+``csb1`` lie on the east edge and ``addr1[7:8]`` at the north-east corner. Each
+macro's read address and enable registers are therefore fenced into a 16 um
+strip just east of it, and its 32 read data registers into a 16 um strip
+under it. The rest of each gap between macros is kept free of cells for the
+wires.
 
 SRAM rows and the 6.9 um rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A macro whose top edge lies 0.8 um above a multiple of 6.9 um routes cleanly
-on this kit, while offsets of 2.5 and 3.6 um overflowed. Row B's top edge is
-therefore placed at the first such position at or above the lane band plus
-176.36 um of dispatcher band, and the read channel of 94.06 um makes the row
-pitch 416.54 + 94.06 = 510.6 um = 74 x 6.9 um, so row A keeps the same offset.
-Macros sit flush with an edge wherever the row beside them would be narrower
-than 14 um, since such rows get no taps.
+A macro whose top edge lies 0.8 um above a multiple of 6.9 um (the global
+routing cell, 15 met2 tracks) routes cleanly on this kit, while offsets of 2.5
+and 3.6 um overflowed. Row B's top edge is therefore placed at the first such
+position at or above the lane band plus 176.36 um of dispatcher band. The read
+channel of 94.06 um makes the row pitch 416.54 + 94.06 = 510.6 um = 74 x
+6.9 um, so row A keeps the same offset. Rows are cut 4 um around every macro,
+and pieces under 14 um are dropped because they would get no taps.
 
 Pins
 ~~~~
@@ -499,9 +560,11 @@ south  result stream                                       34    97
 west   clocks, resets, APB, scan                           127   16
 =====  ==================================================  ====  ================
 
-A lane has 225 pins on its north edge (clock, reset, job, template and scan)
-and 44 on its south edge (result), a pitch of about 3.5 um on 780 um, well
-above the met2 and met3 track pitches.
+Stream pins are on met2 and west pins on met3. On the west edge ``clk`` sits
+at the height of the dispatcher band, the reset and scan pins beside the lanes
+and the APB pins along the SRAM rows. A lane has 225 pins on its north edge
+(clock, reset, job, template and scan) and 44 on its south edge (result), a
+pitch of about 3.5 um on 780 um.
 
 Clocking
 --------
@@ -548,23 +611,39 @@ APB                                 20.0      9.0           10.7
 Every input is registered beside its pin and every output comes from a
 register, so each inside budget holds one register and its wire.
 
-No lane port passes combinationally through the lane, and the dispatcher's
-job registers stand directly above the lane's job pins. We therefore start
-with an even split on every lane port group (job, template, result and
-``job_ready``): 4.0 ns outside the lane and 5.7 ns inside, measured from the
-lane's clock pin. The partition keeps one constraint set for all four
-instances. After the first flat timing with extracted parasitics across both
-levels we set the budgets once more, so that each group's budget covers its
-flat arrival in all four instances, and keep that table with the flat timing
-record.
+The lane has one constraint set for all four instances. Its port delays count
+from the mean clock arrival at the lane's registers, which the balanced top
+leaves share. We take a scan flop's clock-to-output as 0.64 ns, its setup as
+0.3 ns and a buffered wire as about 1 ns per mm at the slow corner. The budget
+is what the top may use, and the lane keeps the rest of 9.7 ns:
+
+==================================  ===  ===========  ====================================================  ==========
+port group                          dir  budget (ns)  top path                                              lane keeps
+==================================  ===  ===========  ====================================================  ==========
+job and template buses              in   3.0          register right above the pins, 1.2 ns, doubled for    6.7
+                                                      the spread of the pins
+``job_ready``, ``tpl_busy``         out  5.0          rotation select and state register up to 2.5 mm       4.7
+                                                      away, 3.4 ns
+result bus                          out  5.0          rotation select in the collector up to 2.5 mm away,   4.7
+                                                      3.4 ns
+``res_ready``                       in   4.0          collector register to the far lane, 3.2 ns            5.7
+``rst_n``                           in   4.0          reset tree from the west corridor, 3.3 mm, 3.2 ns     5.7
+scan ports                          \-   70%          40% outside the chip, up to 3.3 mm of wire            30%
+==================================  ===  ===========  ====================================================  ==========
+
+Minimum delays are 0 ns. After the first flat timing with extracted
+parasitics across both levels we set these budgets once more, so that each
+group's budget covers its flat arrival in all four instances, and keep that
+table with the flat timing record.
 
 Power
 -----
 
 The top uses met1 to met5, with its core grid on met4 (vertical) and met5
-(horizontal), fed at both ends of every met5 strap. A lane uses met1 to met4,
-with met4 straps as its power pins, joined by the top from met5. The SRAMs'
-``vccd1`` and ``vssd1`` rings on met4 are joined the same way.
+(horizontal), 1.6 um straps at about 27.2 um pitch, a pitch-to-width ratio of
+17. Every met5 strap is fed at both ends. A lane uses met1 to met4, with met4
+straps as its power pins, joined by the top from met5. The SRAMs' ``vccd1``
+and ``vssd1`` rings on met4 are joined the same way.
 
 The static drop is at most 3% per rail, and the drops of the two levels add,
 so we share it out:
@@ -592,8 +671,8 @@ first placement, and no chain ends on the first stage of a synchronizer.
 
 ``test_mode`` passes each reset port straight past its synchronizer, so that
 the values shifted through the synchronizer flops never reset a domain. That
-is its only role. The SRAMs are not in the chains and are deselected while
-``scan_en`` is high.
+is its only role. The SRAMs are not in the chains, and ``itof_sram`` holds
+both chip selects high while ``scan_en`` is high.
 
 Known limits
 ------------
@@ -602,10 +681,16 @@ Known limits
   either domain the host must restart both streams at a frame start.
 * After ``rst_n`` the template must be written and committed again. Results
   of a run enabled without a committed template are not defined.
-* A pixel whose amplitude stays under 2 LSB keeps its starting phase.
+* A pixel whose amplitude stays under 2 LSB keeps its starting phase, and
+  below 20 LSB the phase is dominated by noise.
+* A ``presetn`` that asserts within about 3 ``clk`` cycles before a run starts
+  can let the ``clk`` side start the run from an enable that is 2 to 3 cycles
+  old. The run stops again within 3 cycles and takes at most two calibration
+  words, and a sample only when the row length is 1 or 2. The next start
+  reloads everything, and the host restarts at a frame start anyway.
 * The SRAMs have typical Liberty only, so every timing figure on a memory path
   is an estimate, and so is the 5 mW per SRAM in the IR analysis.
-* E is fixed when the lane is built. The lane's area budget and loop schedule
-  hold at E = 2. At E = 4 the two staging entries, each busy for about 20
-  cycles, limit a lane to one job in about 10 cycles instead of 8, so E = 4
-  would need a third staging entry.
+* E is fixed when the lane is built. The area budget and the loop schedule
+  are drawn up for E = 2. At E = 4 the two staging entries, each busy for
+  about 20 cycles, limit a lane to one job in about 10 cycles instead of 8, so
+  E = 4 would need a third staging entry.

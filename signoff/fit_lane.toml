@@ -23,3 +23,48 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 # The calibration macros stand in the top's part of the testbench, around the lane.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Lane port budgets, ours to set: derived in the specification, section Partition budgets
+[[timing.port]]
+name = "job_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+[[timing.port]]
+name = "tpl_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+[[timing.port]]
+name = "clk"
+driver = "sky130_fd_sc_hd__buf_4"
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 35.0]
+output_ns = [0.0, 35.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_4"

@@ -40,6 +40,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # each register input at the slow corner, so synthesis keeps that much more margin.
 set_clock_uncertainty -setup 0.5 [all_clocks]
 
+# CLOCK GATING
+# Enables of four bits or more become clock gates, which saves the enable
+# multiplexer of every register behind them. The scan stage ties each inferred
+# gate's test enable to scan_en.
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 4
+
 # BUILD
 synthesize
 write_netlist $results/synth.v

@@ -12,6 +12,8 @@ FAST_LIB = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_ANTENNA_LEF = $(BUILD)/kit/$(SRAM)_antenna.lef
+LANE_ANTENNA_LEF = $(BUILD)/kit/fit_lane_antenna.lef
 SRAM_LIB = $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
 export PLATFORM_DIR TECH_LEF SC_LEF THREADS
 export FLOW_DIR = $(CURDIR)/flow
@@ -28,15 +30,18 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
              $(LANE)/results/fit_lane_tt_025C_1v80.lib $(LANE)/results/fit_lane_ff_n40C_1v95.lib
 COMMON_TCL = $(wildcard flow/common/*.tcl)
 
-LANE_STAGES = floorplan scan pdn global_place stitch place
-TOP_STAGES = floorplan scan pdn global_place stitch place
+LANE_STAGES = floorplan scan pdn global_place stitch place cts route
+TOP_STAGES = floorplan scan pdn global_place stitch place cts route
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 lane_env = DESIGN_NAME=fit_lane RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
-           LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= $(call level_dirs,fit_lane)
+           LIB_FILES=$(SLOW_LIB) FAST_LIB_FILES=$(FAST_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= ADDITIONAL_FAST_LIBS= \
+           FILL_RULES=$(LANE_FILL) $(call level_dirs,fit_lane)
 top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
-          LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS="$(SRAM_LEF) $(LANE)/results/fit_lane.lef" \
-          ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ss_100C_1v60.lib" $(call level_dirs,itof_top)
+          LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS="$(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
+          ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ss_100C_1v60.lib" FAST_LIB_FILES=$(FAST_LIB) \
+          ADDITIONAL_FAST_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ff_n40C_1v95.lib" \
+          FILL_RULES=$(PLATFORM_DIR)/fill.json $(call level_dirs,itof_top)
 
 .PHONY: all synth lane views top picture check-floorplan check-floorplan-bad early clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -56,6 +61,30 @@ $(BUILD)/%.hash: FORCE
 $(SRAM_LIB): $(SRAM_DIR)/lib/$(notdir $(SRAM_LIB))
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The platform's layer map has no entry for density fill, which would then be
+# streamed to layers of its own. The copy maps each metal's fill to the kit's
+# fill layer.
+STREAM_TECH = $(BUILD)/kit/sky130hd.lyt
+$(STREAM_TECH): $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	sed "s|'met1.blockage : 68/10';|'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';&|" $< > $@
+
+# Neither the SRAM's LEF nor the lane's abstract gives the gate area behind
+# its inputs, so antenna repair at the top would see no gate there. The
+# run-time copies give each input pin one.
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF) scripts/antenna_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/antenna_lef.py $< $@
+$(LANE_ANTENNA_LEF): $(LANE)/results/fit_lane.lef scripts/antenna_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/antenna_lef.py $< $@
+
+# The lane owns met1 to met4 only, so its fill rules leave met5 out.
+LANE_FILL = $(BUILD)/kit/fill_met1_met4.json
+$(LANE_FILL): $(PLATFORM_DIR)/fill.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' $< $@
 
 # SYNTHESIS
 $(LANE)/stamps/synth.hash: $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk
@@ -94,6 +123,8 @@ lane_input_pdn = $(LANE)/results/scan.odb
 lane_input_global_place = $(LANE)/results/pdn.odb
 lane_input_stitch = $(LANE)/results/global_place.odb
 lane_input_place = $(LANE)/results/stitch.odb
+lane_input_cts = $(LANE)/results/place.odb
+lane_input_route = $(LANE)/results/cts.odb $(LANE_FILL)
 
 define lane_stage
 $(LANE)/stamps/$(1).hash: flow/fit_lane/$(1).tcl $(COMMON_TCL) $(LANE_SDC) $(lane_input_$(1))
@@ -105,6 +136,21 @@ lane-$(1): $(LANE)/results/$(1).odb
 endef
 $(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(stage))))
 
+# LANE FINISH
+# The final database and DEF come from the router, the GDS from KLayout, which
+# puts the kit's cell layouts into the routed DEF.
+LANE_GDS = $(LANE)/results/final.gds
+$(LANE)/stamps/finish.hash: flow/fit_lane/finish.tcl $(COMMON_TCL) $(LANE_SDC) $(LANE)/results/route.odb
+$(LANE)/results/final.odb: $(LANE)/stamps/finish.hash
+	env $(lane_env) $(PNR) flow/fit_lane/finish.tcl > $(LANE)/logs/finish.log 2>&1 \
+	    || (tail -20 $(LANE)/logs/finish.log; exit 1)
+$(LANE_GDS): $(LANE)/results/final.odb flow/common/stream_gds.py $(STREAM_TECH)
+	klayout -zz -r flow/common/stream_gds.py -rd design=fit_lane -rd def_file=$(LANE)/results/final.def \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF)" -rd gds="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds" \
+	    -rd tech=$(STREAM_TECH) -rd out=$@ > $(LANE)/logs/stream.log 2>&1 || (tail -20 $(LANE)/logs/stream.log; exit 1)
+lane-finish: $(LANE_GDS)
+.PHONY: lane-finish
+
 # LANE VIEWS
 # Each corner's view comes from a session of its own and from the constraints
 # without their driving cell, which would count into every arc.
@@ -112,7 +158,7 @@ $(LANE)/results/fit_lane_views.sdc: $(LANE_SDC)
 	grep -v set_driving_cell $< > $@
 
 $(LANE)/stamps/views.hash: flow/fit_lane/views.tcl $(COMMON_TCL) $(LANE)/results/fit_lane_views.sdc \
-                           $(LANE)/results/place.odb
+                           $(LANE)/results/final.odb
 $(LANE)/results/fit_lane.lef: $(LANE)/stamps/views.hash
 	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=ss_100C_1v60 \
 	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ss.log 2>&1 || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
@@ -122,16 +168,18 @@ $(LANE)/results/fit_lane.lef: $(LANE)/stamps/views.hash
 	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ff.log 2>&1 || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
 $(filter %.lib,$(LANE_VIEWS)): $(LANE)/results/fit_lane.lef
 
-lane: $(LANE)/results/place.odb $(LANE_VIEWS)
+lane: $(LANE_GDS) $(LANE_VIEWS)
 views: $(LANE_VIEWS)
 
 # TOP STAGES
-top_input_floorplan = $(TOP)/results/synth.v $(LANE_VIEWS) $(SRAM_LIB)
+top_input_floorplan = $(TOP)/results/synth.v $(LANE_VIEWS) $(SRAM_LIB) $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)
 top_input_scan = $(TOP)/results/floorplan.odb
 top_input_pdn = $(TOP)/results/scan.odb
 top_input_global_place = $(TOP)/results/pdn.odb
 top_input_stitch = $(TOP)/results/global_place.odb
 top_input_place = $(TOP)/results/stitch.odb
+top_input_cts = $(TOP)/results/place.odb
+top_input_route = $(TOP)/results/cts.odb
 
 define top_stage
 $(TOP)/stamps/$(1).hash: flow/itof_top/$(1).tcl $(COMMON_TCL) $(TOP_SDC) $(top_input_$(1))
@@ -144,13 +192,33 @@ top-$(1): $(TOP)/results/$(1).odb
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
-top: $(TOP)/results/$(lastword $(TOP_STAGES)).odb
+# TOP FINISH
+# The top's GDS takes the SRAMs' layouts and the lane's own final GDS.
+TOP_GDS = $(TOP)/results/final.gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+$(TOP)/stamps/finish.hash: flow/itof_top/finish.tcl $(COMMON_TCL) $(TOP_SDC) $(TOP)/results/route.odb
+$(TOP)/results/final.odb: $(TOP)/stamps/finish.hash
+	env $(top_env) $(PNR) flow/itof_top/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
+	    || (tail -20 $(TOP)/logs/finish.log; exit 1)
+$(TOP_GDS): $(TOP)/results/final.odb $(LANE_GDS) flow/common/stream_gds.py $(STREAM_TECH)
+	klayout -zz -r flow/common/stream_gds.py -rd design=itof_top -rd def_file=$(TOP)/results/final.def \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
+	    -rd gds="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS) $(LANE_GDS)" \
+	    -rd tech=$(STREAM_TECH) -rd out=$@ > $(TOP)/logs/stream.log 2>&1 || (tail -20 $(TOP)/logs/stream.log; exit 1)
+top-finish: $(TOP_GDS)
+.PHONY: top-finish
+
+top: $(TOP_GDS)
 
 # PICTURES
-picture: $(LANE)/results/place.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LANE)/results/place.def LAYOUT_LEFS= \
-	    PICTURE=$(LANE)/reports/fit_lane_placed.png openroad -exit -no_splash scripts/layout_picture.tcl \
+picture: $(LANE)/results/final.odb $(TOP)/results/final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LANE)/results/final.def LAYOUT_LEFS= \
+	    PICTURE=$(LANE)/reports/fit_lane_routed.png openroad -exit -no_splash scripts/layout_picture.tcl \
 	    > $(LANE)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/results/final.def \
+	    LAYOUT_LEFS="$(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
+	    PICTURE=$(TOP)/reports/itof_top_routed.png openroad -exit -no_splash scripts/layout_picture.tcl \
+	    > $(TOP)/logs/picture.log 2>&1
 
 # CHECKS
 # The floorplan check must pass on both levels and fail on each damaged copy of
@@ -174,3 +242,8 @@ clean-lane:
 	rm -rf $(LANE)
 clean-top:
 	rm -rf $(TOP)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) scripts/ci.sh

@@ -66,3 +66,11 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en test_mode scan
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
+
+# Layout times scan_en at the function period only so that shift paths get hold
+# repair. The clock gates' test enables are clocked about 1.7 ns before the
+# registers, so layout gives scan_en the top's 4.0 ns. Sign-off holds it constant
+# in function mode and times it at 50 ns in shift mode.
+if {$mode eq "layout"} {
+    set_input_delay {*}$outside -max 4.0 [get_ports scan_en]
+}

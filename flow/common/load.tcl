@@ -1,6 +1,18 @@
 # LIBRARIES
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
+# From the clock tree on, a stage names both corners before this file is sourced,
+# so that hold is repaired at the fast corner, where it binds.
+if {[info exists corners]} {
+    define_corners slow fast
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_FAST_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # DESIGN
@@ -42,4 +54,20 @@ proc report_stage {name} {
     report_worst_slack -max > $reports/$name\_slack.rpt
     report_worst_slack -min >> $reports/$name\_slack.rpt
     report_tns >> $reports/$name\_slack.rpt
+}
+
+# Worst and total negative slack of every corner, setup and hold, in ns.
+proc report_corners {name} {
+    set report [open $::env(REPORTS_DIR)/$name\_corners.rpt w]
+    puts $report [format "%-8s %-6s %9s %9s" corner check worst tns]
+    foreach scene [sta::scenes] {
+        foreach {side check} {max setup min hold} {
+            set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+            set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+            set line [format "%-8s %-6s %9.3f %9.3f" [$scene name] $check $worst $total]
+            puts $report $line
+            utl::report $line
+        }
+    }
+    close $report
 }

@@ -1,12 +1,12 @@
-set checkpoint place
+set checkpoint final
+set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
 run_hook views
 
 # TIMING VIEW
-# The lane is placed but not routed, and its clock is still ideal, so the arcs are
-# estimates until the views are written again from the routed lane.
+# One corner a session, so that each view carries its own corner's delays.
 set corner $::env(VIEW_CORNER)
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 write_timing_model -library_name fit_lane_$corner -cell_name fit_lane $::env(RESULTS_DIR)/fit_lane_$corner.lib
 
 # ABSTRACT

@@ -1,0 +1,59 @@
+set checkpoint cts
+set corners {slow fast}
+set clock_tree_built 1
+source $::env(FLOW_DIR)/common/load.tcl
+run_hook route
+
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GLOBAL ROUTE
+# The top's logic is sparse, so only met1 and met2, which the cells' pins and
+# rails crowd, lose much capacity. The supply straps on met4 and met5 already
+# take their own tracks.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met5 0.1
+global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas -report_file $::env(REPORTS_DIR)/route_antenna_global.rpt
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route
+report_corners global_route
+
+# Detailed routing takes most of the run, so it starts only where global
+# routing left timing within 5% of the period.
+set worst_setup [expr {[sta::worst_slack_scene [lindex [sta::scenes] 0] max] * 1e9}]
+set worst_hold [expr {[sta::worst_slack_scene [lindex [sta::scenes] 1] min] * 1e9}]
+if {$worst_setup < -0.5 || $worst_hold < -0.05} {
+    utl::error FLW 200 [format "global route leaves setup %.3f ns and fast hold %.3f ns" $worst_setup $worst_hold]
+}
+save_checkpoint global_route
+
+# DETAILED ROUTE
+detailed_route \
+    -bottom_routing_layer met1 \
+    -top_routing_layer met5 \
+    -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/route_antenna.rpt
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+density_fill -rules $::env(FILL_RULES)
+global_connect
+check_placement
+
+save_checkpoint route

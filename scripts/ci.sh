@@ -1,0 +1,51 @@
+#!/bin/bash
+# Runs every check that a landing must pass and counts them.
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+mkdir -p "$build/ci"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="$build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A verdict of OPEN or PARTIAL exits 0; FAIL and ERROR do not.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run "$@" -j 8
+}
+
+# SIGN-OFF ON THE SOURCES
+signoff_step lane-function signoff/fit_lane.toml --only lock,design,bench,coverage,mutants --out "$build/ci/lane-function"
+signoff_step top-function signoff/itof_top.toml --only lock,design,bench,coverage,mutants --out "$build/ci/top-function"
+
+# MODEL
+step model-fit-error python3 model/fit_error.py
+step model-vectors sh -c 'python3 model/cases.py && git diff --exit-code --stat -- tests/cases'
+
+# FLOW AT FULL SIZE
+step flow-lane make BUILD="$build" lane
+step flow-top make BUILD="$build" top
+step floorplan-check make BUILD="$build" check-floorplan
+step floorplan-check-bad make BUILD="$build" check-floorplan-bad
+signoff_step lane-early signoff/fit_lane.toml --early "$build/fit_lane/results/place.def" --out "$build/ci/lane-early"
+signoff_step top-early signoff/itof_top.toml --early "$build/itof_top/results/place.def" --out "$build/ci/top-early"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

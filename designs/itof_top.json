@@ -73,7 +73,8 @@
       "+test=preset +seed=5",
       "+test=clkreset +seed=6",
       "+test=reset_lengths +seed=7",
-      "+test=reset_sweep +seed=8"
+      "+test=reset_sweep +seed=8",
+      "+test=template2 +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,23 +116,48 @@ module itof_tb;
   );
 
   // VECTORS
+  // Two sets, each a template and its pixels. The drivers and checks use the active set.
   logic [191:0] pixel_vectors [0:MAX_VECTORS-1];   // {samples, cal, res_phase, res_amplitude}
   logic [31:0]  template_words [0:63];             // {slope, value}
   int           vector_count;
 
-  initial begin
-    for (int n = 0; n < MAX_VECTORS; n++)
-      pixel_vectors[n] = '1;
-    for (int n = 0; n < 64; n++)
-      template_words[n] = 'x;
-    $readmemh("tests/cases/pixels.hex", pixel_vectors);
-    $readmemh("tests/cases/template.hex", template_words);
+  logic [191:0] set_pixels [0:1][0:MAX_VECTORS-1];
+  logic [31:0]  set_template [0:1][0:63];
+  int           set_count [0:1];
 
-    // An all-ones line is taken as the end of the file.
-    vector_count = 0;
-    while (vector_count < MAX_VECTORS && pixel_vectors[vector_count] !== '1)
-      vector_count++;
+  initial begin
+    logic [191:0] pixels [0:MAX_VECTORS-1];
+    logic [31:0]  words [0:63];
+
+    for (int set = 0; set < 2; set++) begin
+      for (int n = 0; n < MAX_VECTORS; n++)
+        pixels[n] = '1;
+      for (int n = 0; n < 64; n++)
+        words[n] = 'x;
+      if (set == 0) begin
+        $readmemh("tests/cases/pixels.hex", pixels);
+        $readmemh("tests/cases/template.hex", words);
+      end else begin
+        $readmemh("tests/cases/pixels2.hex", pixels);
+        $readmemh("tests/cases/template2.hex", words);
+      end
+
+      // An all-ones line is taken as the end of the file.
+      set_count[set] = 0;
+      while (set_count[set] < MAX_VECTORS && pixels[set_count[set]] !== '1)
+        set_count[set]++;
+      set_pixels[set] = pixels;
+      set_template[set] = words;
+    end
+    use_vectors(0);
   end
+
+  // Switch only while no pixel is outstanding.
+  function automatic void use_vectors(input int set);
+    pixel_vectors = set_pixels[set];
+    template_words = set_template[set];
+    vector_count = set_count[set];
+  endfunction
 
   // ERRORS AND END OF RUN
   int error_count = 0;
@@ -178,6 +203,8 @@ module itof_tb;
   int  cal_gap_limit = 0;           // largest idle gap after a transfer, in clk cycles
   int  sample_gap_limit = 0;
   int  ready_percent = 100;
+  int  stall_period = 0;            // result_ready is held low for stall_length cycles of every period
+  int  stall_length = 0;
   bit  intake_closed = 1'b1;        // set while the engine is known to be disabled or in reset
   real intake_stop_ns = 1.0e30;     // ENABLE fell here, so the readies are low from the fourth clk edge on
   bit  cal_ready_before = 1'b0;
@@ -342,7 +369,8 @@ module itof_tb;
     result_held_data = result_data;
 
     #(clk_drive);
-    result_ready = draw_below(ready_random, 100) < ready_percent;
+    result_ready = draw_below(ready_random, 100) < ready_percent
+                   && (stall_period == 0 || clk_cycles % stall_period >= stall_length);
   end
 
   // RESET MONITORS
@@ -782,6 +810,13 @@ module itof_tb;
     cal_gap_limit = cal_gap;
     sample_gap_limit = sample_gap;
     ready_percent = ready;
+    stall_period = 0;
+    stall_length = 0;
+  endtask
+
+  task automatic set_stalls(input int period, input int length);
+    stall_period = period;
+    stall_length = length;
   endtask
 
   // RESETS
@@ -838,6 +873,12 @@ module itof_tb;
     run_rows(pixels, 1, 1, 16'hA5C3, 16'h3C5A);
   endtask
 
+  // The lanes set the rate, 4.0 clk cycles a pixel at two evaluators.
+  function automatic void check_rate(input real cycles_per_pixel, input string what);
+    if (cycles_per_pixel > 4.0)
+      report_error($sformatf("%s at %0.3f clk cycles a pixel, at most 4.0 allowed", what, cycles_per_pixel));
+  endfunction
+
   // RUNS
 
   // Sustained traffic at full rate: throughput and power activity.
@@ -855,6 +896,7 @@ module itof_tb;
     $display("FIGURE cycles_per_pixel %0.3f", cycles_per_pixel);
     $display("FIGURE workload_start_ns %0.1f", first_result_ns);
     $display("FIGURE workload_end_ns %0.1f", last_result_ns);
+    check_rate(cycles_per_pixel, "workload");
 
     disable_engine();
     check_counters(4 * 640, 2);
@@ -871,6 +913,31 @@ module itof_tb;
 
     set_traffic(1, 2, 80);
     run_rows(640, 1, 2, 16'h8000, 16'hFFFF);
+
+    // Stalls long enough to fill every lane's result buffer and stop the intake
+    set_traffic(0, 0, 100);
+    set_stalls(700, 400);
+    run_rows(320, 2, 3, 16'h4D2F, 16'hB3A1);
+  endtask
+
+  // A bipolar template with a weak first harmonic, reloaded between runs
+  task automatic test_template2();
+    bring_up(2.0 * reset_min_ns, 1'b0);
+    use_vectors(1);
+    load_template();
+    set_traffic(1, 1, 85);
+    run_rows(512, 2, 2, 16'h9C41, 16'h5B2E);
+
+    use_vectors(0);
+    load_template();
+    set_traffic(0, 0, 100);
+    run_rows(40, 1, 2, 16'h3A3A, 16'hC5C5);
+
+    use_vectors(1);
+    load_template();
+    set_traffic(0, 0, 100);
+    set_stalls(600, 350);
+    run_rows(640, 2, 2, 16'hE0E1, 16'h1F1E);
   endtask
 
   // Short rows, then the rate at one and two pixels a row.
@@ -888,9 +955,11 @@ module itof_tb;
     run_rows(2, 4, 48, 16'h6A6A, 16'h9595);
     cycles_per_pixel = real'(last_result_cycle - first_result_cycle) / real'(results_seen - 1);
     $display("FIGURE cycles_per_pixel_row2 %0.3f", cycles_per_pixel);
+    check_rate(cycles_per_pixel, "two-pixel rows");
     run_rows(1, 4, 96, 16'h5A5A, 16'hA5A5);
     cycles_per_pixel = real'(last_result_cycle - first_result_cycle) / real'(results_seen - 1);
     $display("FIGURE cycles_per_pixel_row1 %0.3f", cycles_per_pixel);
+    check_rate(cycles_per_pixel, "one-pixel rows");
   endtask
 
   // Writes while enabled, a disable in mid-row, a new row length and re-enables.
@@ -1319,9 +1388,10 @@ module itof_tb;
     control_random = 32'h5A5A_1234 ^ (seed * 32'h27D4_EB2F);
     active_scale[0] = 0;
     active_scale[1] = 0;
-    if (vector_count == 0 || $isunknown(template_words[63])) begin
+    if (set_count[0] == 0 || set_count[1] == 0 || $isunknown(set_template[0][63])
+        || $isunknown(set_template[1][63])) begin
       $display("BENCH FAIL");
-      $error("vectors missing: tests/cases/pixels.hex or tests/cases/template.hex");
+      $error("vectors missing in tests/cases");
       $finish;
     end
     note($sformatf("%0d pixel vectors, seed %0d, clk %0.2f ns", vector_count, seed, clk_period));
@@ -1336,6 +1406,7 @@ module itof_tb;
       "clkreset":      test_clkreset();
       "reset_lengths": test_reset_lengths();
       "reset_sweep":   test_reset_sweep();
+      "template2":     test_template2();
       default:         report_error($sformatf("unknown test %s", test_name));
     endcase
 

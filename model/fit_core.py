@@ -123,6 +123,8 @@ def commit(values, slopes):
 
 # EVALUATORS
 # Slot cycle t, evaluator e reads column entry m = e*(8/E) + t and the sample that lands on it.
+# Samples enter less floor(sum/8), which keeps the products at 13 x 16 bits and leaves only
+# (sum mod 8) times the column sums to the model sums.
 
 def evaluator_order(evaluators):
     cycles = SAMPLES // evaluators
@@ -136,11 +138,12 @@ def sample_for_entry(entry, index_high):
 def evaluate(values, slopes, samples, phase, evaluators=2):
     column = (phase >> FRACTION_BITS) & 7
     index_high = phase >> 13
+    mean = sum(samples) >> 3
     sum_xv = 0
     sum_xs = 0
     for entries in evaluator_order(evaluators):
         for m in entries:
-            x = samples[sample_for_entry(m, index_high)]
+            x = samples[sample_for_entry(m, index_high)] - mean
             j = column + 8 * m
             sum_xv += x * values[j]
             sum_xs += x * slopes[j]
@@ -175,8 +178,9 @@ def solve(columns, values, slopes, samples, sample_sum, phase, amplitude,
     scale = max(0, length - 8)
     half = (1 << scale) >> 1
 
-    st.w1 = ((sample_sum * col.sum_value) >> 3) + ((amplitude * st.h1) >> 10) - half
-    st.w2 = ((sample_sum * col.sum_slope) >> 3) + ((amplitude * st.h2) >> 10) - half
+    remainder = sample_sum & 7
+    st.w1 = ((remainder * col.sum_value) >> 3) + ((amplitude * st.h1) >> 10) - half
+    st.w2 = ((remainder * col.sum_slope) >> 3) + ((amplitude * st.h2) >> 10) - half
     st.k1 = (st.j1 * st.inverse_amplitude) >> 15
     st.k2 = (st.j2 * st.inverse_amplitude) >> 15
 

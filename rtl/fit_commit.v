@@ -71,15 +71,16 @@ module fit_commit (
     reg        [15:0] quotient;
     reg        [5:0]  det_length;
 
-    // COLUMN WORKING VALUES
-    reg signed [18:0] sum_value;
-    reg signed [18:0] sum_slope;
-    reg signed [24:0] p;
-    reg signed [24:0] q;
-    reg signed [24:0] r;
-    reg signed [16:0] m11;
-    reg signed [16:0] m12;
-    reg signed [16:0] m22;
+    // COLUMN UNDER WORK
+    // The pass keeps no copy of its column: it reads the column's own registers through the issue port,
+    // which the fit loop does not use while the engine is disabled for a commit.
+    wire [168:0]       column_word [0:7];
+    wire [168:0]       work_word = column_word[busy ? column : issue_column];
+    wire signed [18:0] sum_value = work_word[18:0];
+    wire signed [18:0] sum_slope = work_word[37:19];
+    wire signed [24:0] p = work_word[62:38];
+    wire signed [24:0] q = work_word[87:63];
+    wire signed [24:0] r = work_word[112:88];
 
     wire signed [15:0] entry_value = read_entry[15:0];
     wire signed [15:0] entry_slope = read_entry[31:16];
@@ -300,12 +301,6 @@ module fit_commit (
                 mac_a <= load_a;
                 mac_b <= load_b;
                 mac_last <= load_last;
-                if (op == OP_VV) begin
-                    sum_value <= (row == 3'd0 ? 19'sd0 : sum_value) + {{3{entry_value[15]}}, entry_value};
-                end
-                if (op == OP_VS) begin
-                    sum_slope <= (row == 3'd0 ? 19'sd0 : sum_slope) + {{3{entry_slope[15]}}, entry_slope};
-                end
             end
             S_RUN: begin
                 if (mac_b[0]) begin
@@ -315,15 +310,6 @@ module fit_commit (
                 mac_b <= mac_b >> 1;
             end
             S_TAKE: begin
-                if (op == OP_VV_SUB) begin
-                    p <= gram;
-                end
-                if (op == OP_VS_SUB) begin
-                    q <= gram;
-                end
-                if (op == OP_SS_SUB) begin
-                    r <= gram;
-                end
                 if (op == OP_DET_SUB) begin
                     det_length <= 6'd50;
                     remainder <= 17'h08000;
@@ -346,17 +332,7 @@ module fit_commit (
                 end
             end
             S_SHIFT: begin
-                if (count == 6'd0) begin
-                    if (op == OP_M11) begin
-                        m11 <= acc[16:0];
-                    end
-                    if (op == OP_M12) begin
-                        m12 <= acc[16:0];
-                    end
-                    if (op == OP_M22) begin
-                        m22 <= acc[16:0];
-                    end
-                end else begin
+                if (count != 6'd0) begin
                     acc <= acc >>> 1;
                 end
             end
@@ -365,10 +341,49 @@ module fit_commit (
     end
 
     // COLUMN REGISTERS
-    // Word per column: {exponent, m22, m12, m11, r, q, p, sum_slope, sum_value}.
-    wire [168:0] column_word [0:7];
-    wire [50:0]  inverse_word = unusable ? 51'd0 : {m22, m12, m11};
-    wire [4:0]   exponent_word = unusable ? 5'd0 : exponent_full[4:0];
+    // Word per column: {exponent, m22, m12, m11, r, q, p, sum_slope, sum_value}. Each step of the pass
+    // rewrites the column's word with one field changed.
+    wire [18:0] entry_value_wide = {{3{entry_value[15]}}, entry_value};
+    wire [18:0] entry_slope_wide = {{3{entry_slope[15]}}, entry_slope};
+    wire        load_sum = state == S_LOAD && (op == OP_VV || op == OP_VS);
+    wire        take_gram = state == S_TAKE && (op == OP_VV_SUB || op == OP_VS_SUB || op == OP_SS_SUB);
+    wire        take_inverse = state == S_SHIFT && count == 6'd0;
+    wire        column_write = load_sum || take_gram || take_inverse || state == S_STORE;
+    reg  [168:0] next_word;
+
+    always @(*) begin
+        next_word = work_word;
+        if (state == S_LOAD && op == OP_VV) begin
+            next_word[18:0] = (row == 3'd0 ? 19'd0 : work_word[18:0]) + entry_value_wide;
+        end
+        if (state == S_LOAD && op == OP_VS) begin
+            next_word[37:19] = (row == 3'd0 ? 19'd0 : work_word[37:19]) + entry_slope_wide;
+        end
+        if (take_gram && op == OP_VV_SUB) begin
+            next_word[62:38] = gram;
+        end
+        if (take_gram && op == OP_VS_SUB) begin
+            next_word[87:63] = gram;
+        end
+        if (take_gram && op == OP_SS_SUB) begin
+            next_word[112:88] = gram;
+        end
+        if (take_inverse && op == OP_M11) begin
+            next_word[129:113] = acc[16:0];
+        end
+        if (take_inverse && op == OP_M12) begin
+            next_word[146:130] = acc[16:0];
+        end
+        if (take_inverse && op == OP_M22) begin
+            next_word[163:147] = acc[16:0];
+        end
+        if (state == S_STORE) begin
+            next_word[168:164] = unusable ? 5'd0 : exponent_full[4:0];
+            if (unusable) begin
+                next_word[163:113] = 51'd0;
+            end
+        end
+    end
 
     genvar c;
     generate
@@ -378,20 +393,20 @@ module fit_commit (
 
             itof_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (state == S_STORE && column == c),
+                .enable      (column_write && column == c),
                 .test_enable (scan_en),
                 .gated_clk   (column_clk)
             );
 
             always @(posedge column_clk) begin
-                stored <= {exponent_word, inverse_word, r, q, p, sum_slope, sum_value};
+                stored <= next_word;
             end
 
             assign column_word[c] = stored;
         end
     endgenerate
 
-    wire [163:0] issue_word = column_word[issue_column][163:0];
+    wire [163:0] issue_word = work_word[163:0];
 
     assign issue_sum_value = issue_word[18:0];
     assign issue_sum_slope = issue_word[37:19];

@@ -25,27 +25,20 @@ module fit_context #(
     input  wire [15:0]           update_amplitude,
     input  wire [1:0]            update_iteration,
 
-    // issue read
+    // issue read, and the samples of the context in its slot
     input  wire [INDEX_BITS-1:0] issue_index,
+    input  wire [INDEX_BITS-1:0] slot_index,
     output wire [95:0]           issue_samples,
     output wire [14:0]           issue_sum,
     output wire [15:0]           issue_phase,
     output wire [15:0]           issue_amplitude,
 
-    // late read
-    input  wire [INDEX_BITS-1:0] late_index,
-    output wire [15:0]           late_amplitude,
-    output wire [2:0]            late_column,
-
-    // write-back read
+    // write-back reads, the cycle before the write-back and in it
     input  wire [INDEX_BITS-1:0] back_index,
     output wire                  back_valid,
     output wire [15:0]           back_phase,
     output wire [15:0]           back_amplitude,
     output wire [1:0]            back_iteration,
-
-    // finish read
-    input  wire [INDEX_BITS-1:0] finish_index,
     output wire [63:0]           finish_cal,
     output wire [9:0]            finish_pixel
 );
@@ -113,20 +106,18 @@ module fit_context #(
     endgenerate
 
     // READ PORTS
-    assign issue_samples = job_word[issue_index][95:0];
-    assign issue_sum = job_word[issue_index][184:170];
+    assign issue_samples = job_word[slot_index][95:0];
+    assign issue_sum = job_word[slot_index][184:170];
     assign issue_phase = state_word[issue_index][15:0];
     assign issue_amplitude = state_word[issue_index][31:16];
 
-    assign late_amplitude = state_word[late_index][31:16];
-    assign late_column = state_word[late_index][12:10];
 
     assign back_valid = valid_word[back_index];
-    assign back_phase = state_word[back_index][15:0];
-    assign back_amplitude = state_word[back_index][31:16];
     assign back_iteration = state_word[back_index][33:32];
+    assign back_phase = state_word[update_index][15:0];
+    assign back_amplitude = state_word[update_index][31:16];
 
-    assign finish_cal = job_word[finish_index][159:96];
-    assign finish_pixel = job_word[finish_index][169:160];
+    assign finish_cal = job_word[back_index][159:96];
+    assign finish_pixel = job_word[back_index][169:160];
 
 endmodule

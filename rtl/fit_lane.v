@@ -51,6 +51,7 @@ module fit_lane #(
     // SCHEDULER
     wire [STEP_BITS-1:0]  slot_cycle;
     wire                  odd_cycle;
+    wire                  second_pair;
     wire                  issue_load;
     wire [INDEX_BITS-1:0] issue_index;
     wire                  accumulate_first;
@@ -59,8 +60,15 @@ module fit_lane #(
     wire                  hold_k1;
     wire                  hold_k2;
     wire                  hold_rho;
+    wire                  solve_phase;
+    wire                  hold_tail;
+    wire                  tag_write;
+    wire [INDEX_BITS-1:0] tag_context;
+    wire [INDEX_BITS-1:0] phase_context;
+    wire [INDEX_BITS-1:0] amplitude_context;
     wire [INDEX_BITS-1:0] late_index;
     wire [INDEX_BITS-1:0] back_index;
+    wire                  back_early;
     wire                  back_active;
 
     fit_scheduler #(
@@ -72,6 +80,7 @@ module fit_lane #(
         .rst_n            (rst_n),
         .slot_cycle       (slot_cycle),
         .odd_cycle        (odd_cycle),
+        .second_pair      (second_pair),
         .issue_load       (issue_load),
         .issue_index      (issue_index),
         .accumulate_first (accumulate_first),
@@ -80,8 +89,15 @@ module fit_lane #(
         .hold_k1          (hold_k1),
         .hold_k2          (hold_k2),
         .hold_rho         (hold_rho),
+        .solve_phase      (solve_phase),
+        .hold_tail        (hold_tail),
+        .tag_write        (tag_write),
+        .tag_context      (tag_context),
+        .phase_context    (phase_context),
+        .amplitude_context (amplitude_context),
         .late_index       (late_index),
         .back_index       (back_index),
+        .back_early       (back_early),
         .back_active      (back_active)
     );
 
@@ -128,6 +144,7 @@ module fit_lane #(
     wire [15:0]              commit_value;
     wire                     harmonic_busy;
     reg  [15:0]              issue_phase;
+    reg  [INDEX_BITS-1:0]    issue_slot;
 
     wire [2:0]           commit_row = commit_read[5:3];
     wire [2:0]           table_column = commit_busy ? commit_read[2:0] : issue_phase[12:10];
@@ -223,8 +240,8 @@ module fit_lane #(
     wire [14:0]           context_sum;
     wire [15:0]           context_phase;
     wire [15:0]           context_amplitude;
-    wire [15:0]           late_amplitude;
-    wire [2:0]            late_context_column;
+    // The issue read (last cycle of a slot) and the late read (CYCLES+2) never meet, so they share one port.
+    wire [INDEX_BITS-1:0] state_index = issue_load ? issue_index : late_index;
     wire                  back_valid;
     wire [15:0]           back_phase;
     wire [15:0]           back_amplitude;
@@ -253,27 +270,26 @@ module fit_lane #(
         .update_phase     (update_phase),
         .update_amplitude (update_amplitude),
         .update_iteration (back_iteration_held + 2'd1),
-        .issue_index      (issue_index),
+        .issue_index      (state_index),
+        .slot_index       (issue_slot),
         .issue_samples    (context_samples),
         .issue_sum        (context_sum),
         .issue_phase      (context_phase),
         .issue_amplitude  (context_amplitude),
-        .late_index       (late_index),
-        .late_amplitude   (late_amplitude),
-        .late_column      (late_context_column),
         .back_index       (back_index),
         .back_valid       (back_valid),
         .back_phase       (back_phase),
         .back_amplitude   (back_amplitude),
         .back_iteration   (back_iteration),
-        .finish_index     (back_index_held),
         .finish_cal       (finish_cal),
         .finish_pixel     (finish_pixel)
     );
 
     // ISSUE REGISTER
-    // Loaded in the last cycle of the previous slot and held for the whole slot.
-    wire issue_clk;
+    // Loaded in the last cycle of the previous slot and held for the whole slot. The samples, the sum
+    // and the column constants are read where they are stored, through the slot's context and column.
+    wire       issue_clk;
+    reg [15:0] issue_amplitude;
 
     itof_clock_gate u_issue_gate (
         .clk         (clk),
@@ -282,34 +298,13 @@ module fit_lane #(
         .gated_clk   (issue_clk)
     );
 
-    reg [15:0]        issue_amplitude;
-    reg [14:0]        issue_sum;
-    reg [95:0]        issue_samples;
-    reg signed [18:0] issue_sum_value;
-    reg signed [18:0] issue_sum_slope;
-    reg signed [24:0] issue_p;
-    reg signed [24:0] issue_q;
-    reg signed [24:0] issue_r;
-    reg signed [16:0] issue_m11;
-    reg signed [16:0] issue_m12;
-    reg signed [16:0] issue_m22;
-
-    assign issue_column = context_phase[12:10];
-
     always @(posedge issue_clk) begin
+        issue_slot <= issue_index;
         issue_phase <= context_phase;
         issue_amplitude <= context_amplitude;
-        issue_sum <= context_sum;
-        issue_samples <= context_samples;
-        issue_sum_value <= column_sum_value;
-        issue_sum_slope <= column_sum_slope;
-        issue_p <= column_p;
-        issue_q <= column_q;
-        issue_r <= column_r;
-        issue_m11 <= column_m11;
-        issue_m12 <= column_m12;
-        issue_m22 <= column_m22;
     end
+
+    assign issue_column = issue_phase[12:10];
 
     // EVALUATORS
     // Evaluator e reads column entry e*CYCLES + slot_cycle; the sample that lands there is rotated by the phase.
@@ -321,12 +316,15 @@ module fit_lane #(
         for (e = 0; e < EVALUATORS; e = e + 1) begin : g_evaluator
             wire [2:0]  entry_row = 3'(e * CYCLES) + 3'(slot_cycle);
             wire [2:0]  sample_index = entry_row - issue_phase[15:13];
-            wire [11:0] sample = issue_samples[12*sample_index +: 12];
+            wire [11:0] sample = context_samples[12*sample_index +: 12];
+            wire [12:0] sample_centred = {1'b0, sample} - {1'b0, context_sum[14:3]};
 
-            fit_evaluator u_evaluator (
+            fit_evaluator #(
+                .MERGED (CYCLES >= 4)
+            ) u_evaluator (
                 .clk       (clk),
                 .entry     (table_entries[32*e +: 32]),
-                .sample    (sample),
+                .sample    (sample_centred),
                 .first     (accumulate_first),
                 .sum_value (eval_value[31*e +: 31]),
                 .sum_slope (eval_slope[31*e +: 31])
@@ -339,30 +337,38 @@ module fit_lane #(
     wire signed [18:0] amplitude_tail;
 
     fit_solve #(
-        .EVALUATORS (EVALUATORS)
+        .EVALUATORS (EVALUATORS),
+        .INDEX_BITS (INDEX_BITS)
     ) u_solve (
         .clk            (clk),
         .odd_cycle      (odd_cycle),
+        .second_pair    (second_pair),
         .hold_w1        (hold_w1),
         .hold_w2        (hold_w2),
         .hold_k1        (hold_k1),
         .hold_k2        (hold_k2),
         .hold_rho       (hold_rho),
+        .solve_phase    (solve_phase),
+        .hold_tail      (hold_tail),
+        .tag_write      (tag_write),
+        .tag_context    (tag_context),
+        .phase_context  (phase_context),
+        .amplitude_context (amplitude_context),
         .fraction       (issue_phase[9:0]),
         .amplitude      (issue_amplitude),
-        .sample_sum     (issue_sum),
-        .sum_value      (issue_sum_value),
-        .sum_slope      (issue_sum_slope),
-        .p              (issue_p),
-        .q              (issue_q),
-        .r              (issue_r),
-        .m11            (issue_m11),
-        .m12            (issue_m12),
-        .m22            (issue_m22),
+        .sum_remainder  (context_sum[2:0]),
+        .sum_value      (column_sum_value),
+        .sum_slope      (column_sum_slope),
+        .p              (column_p),
+        .q              (column_q),
+        .r              (column_r),
+        .m11            (column_m11),
+        .m12            (column_m12),
+        .m22            (column_m22),
         .eval_value     (eval_value),
         .eval_slope     (eval_slope),
-        .late_amplitude (late_amplitude),
-        .late_index     (late_context_column),
+        .late_amplitude (context_amplitude),
+        .late_index     (context_phase[12:10]),
         .tag_column     (tag_column),
         .tag_exponent   (tag_exponent),
         .late_column    (late_column),
@@ -373,23 +379,21 @@ module fit_lane #(
     );
 
     // WRITE-BACK
-    reg        back_valid_held;
-    reg [15:0] back_phase_held;
-    reg [15:0] back_amplitude_held;
+    // Phase and amplitude are read in the write-back cycle itself; the finish takes the fourth update
+    // straight from the adders, with its calibration loaded the cycle before.
+    reg back_valid_held;
 
     always @(posedge clk) begin
         back_index_held <= back_index;
         back_valid_held <= back_valid;
-        back_phase_held <= back_phase;
-        back_amplitude_held <= back_amplitude;
         back_iteration_held <= back_iteration;
     end
 
-    wire signed [18:0] amplitude_sum = $signed({3'b000, back_amplitude_held})
+    wire signed [18:0] amplitude_sum = $signed({3'b000, back_amplitude})
                                        + $signed({amplitude_tail[18], amplitude_tail[18:1]})
                                        + $signed({18'd0, amplitude_tail[0]});
 
-    assign update_phase = back_phase_held + {{3{phase_step[12]}}, phase_step};
+    assign update_phase = back_phase + {{3{phase_step[12]}}, phase_step};
     assign update_amplitude = amplitude_sum[18] ? 16'd0 : (amplitude_sum[17:16] != 2'b00) ? 16'hFFFF : amplitude_sum[15:0];
 
     wire last_iteration = back_iteration_held == 2'd3;
@@ -400,22 +404,7 @@ module fit_lane #(
     assign retire = back_active && back_valid_held && last_iteration;
 
     // FINISH
-    reg        fin_valid;
-    reg [15:0] fin_phase;
-    reg [15:0] fin_amplitude;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fin_valid <= 1'b0;
-        end else begin
-            fin_valid <= retire;
-        end
-    end
-
-    always @(posedge clk) begin
-        fin_phase <= update_phase;
-        fin_amplitude <= update_amplitude;
-    end
+    wire finish_load = back_early && back_valid && back_iteration == 2'd3;
 
     wire        out_valid;
     wire [15:0] out_phase;
@@ -425,12 +414,12 @@ module fit_lane #(
     fit_finish u_finish (
         .clk           (clk),
         .rst_n         (rst_n),
-        .fin_load      (retire),
+        .fin_load      (finish_load),
         .fin_cal       (finish_cal),
         .fin_pixel     (finish_pixel),
-        .fin_valid     (fin_valid),
-        .fin_phase     (fin_phase),
-        .fin_amplitude (fin_amplitude),
+        .fin_valid     (retire),
+        .fin_phase     (update_phase),
+        .fin_amplitude (update_amplitude),
         .out_valid     (out_valid),
         .out_phase     (out_phase),
         .out_amplitude (out_amplitude),

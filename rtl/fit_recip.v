@@ -1,8 +1,10 @@
 // Reciprocal of a normalized 16-bit value by a 32-segment chord table.
-module fit_recip (
+module fit_recip #(
+    parameter STAGES = 3                // 2 joins the chord product and the subtraction
+) (
     input  wire        clk,
     input  wire [14:0] normalized,     // below the leading one
-    output reg  [15:0] inverse         // about 2**30 / normalized, three cycles later
+    output reg  [15:0] inverse         // about 2**30 / normalized, STAGES cycles later
 );
 
     // SEGMENT TABLE
@@ -57,16 +59,26 @@ module fit_recip (
     end
 
     // CHORD STEP
-    reg [15:0] base_held;
-    reg [9:0]  drop;
+    wire [9:0] drop_next = 10'(({10'd0, slope} * {10'd0, remainder}) >> 10);
 
-    always @(posedge clk) begin
-        base_held <= base;
-        drop <= 10'(({10'd0, slope} * {10'd0, remainder}) >> 10);
-    end
+    generate
+        if (STAGES == 2) begin : g_joined
+            always @(posedge clk) begin
+                inverse <= base - {6'd0, drop_next};
+            end
+        end else begin : g_staged
+            reg [15:0] base_held;
+            reg [9:0]  drop;
 
-    always @(posedge clk) begin
-        inverse <= base_held - {6'd0, drop};
-    end
+            always @(posedge clk) begin
+                base_held <= base;
+                drop <= drop_next;
+            end
+
+            always @(posedge clk) begin
+                inverse <= base_held - {6'd0, drop};
+            end
+        end
+    endgenerate
 
 endmodule

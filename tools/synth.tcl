@@ -36,15 +36,12 @@ set_reset_inputs {*}$::env(RESET_PORTS)
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-# Every flop becomes a scan flop after the floorplan, which costs about 0.2 ns on
-# each register input at the slow corner, so synthesis keeps that much more margin.
-set_clock_uncertainty -setup 0.5 [all_clocks]
 
 # CLOCK GATING
-# Enables of four bits or more become clock gates, which saves the enable
+# Enables of two bits or more become clock gates, which saves the enable
 # multiplexer of every register behind them. The scan stage ties each inferred
 # gate's test enable to scan_en.
-set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 4
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 2
 
 # BUILD
 synthesize

@@ -19,6 +19,7 @@ module fit_finish (
 
     wire first_step = stage_valid[0];
     wire second_step = stage_valid[1];
+    wire third_step = stage_valid[2];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -31,7 +32,7 @@ module fit_finish (
     end
 
     // CAPTURE
-    // The calibration is loaded one cycle ahead of its fin_valid and is read in the cycle after it.
+    // The calibration is loaded one cycle ahead of its fin_valid and is read up to the cycle after it.
     // The next fin_load comes no earlier than that cycle, so one register set holds it.
     reg        [15:0] phase_offset;
     reg        [15:0] gain;
@@ -55,23 +56,10 @@ module fit_finish (
         end
     end
 
-    // SECOND-STEP OPERANDS
-    // The next fin_load may replace the calibration during the second step, so its second half is kept here.
-    reg signed [15:0] sine_weight_held;
-    reg        [7:0]  gain_high_held;
-    reg        [9:0]  pixel_held;
-
-    always @(posedge clk) begin
-        if (first_step) begin
-            sine_weight_held <= sine_weight;
-            gain_high_held <= gain[15:8];
-            pixel_held <= pixel;
-        end
-    end
-
-    // CORRECTION AND GAIN, TWO STEPS ON ONE MULTIPLIER EACH
+    // MULTIPLIER OPERANDS
+    // Each operand is selected a cycle ahead into its own register, so no select or table lookup sits in
+    // front of a multiplier. The sine weight is kept because the next fin_load can replace the calibration.
     // 8 x phase modulo one turn is phase[12:7], so that is the table index.
-    // The phase and offset enter above bit 14 of the correction sum, which wraps with the phase.
     wire signed [15:0] table_cosine;
     wire signed [15:0] table_sine;
 
@@ -81,30 +69,62 @@ module fit_finish (
         .sine   (table_sine)
     );
 
-    reg [29:0] correction;
+    reg signed [15:0] sine_weight_held;
+    reg signed [15:0] weight_operand;
+    reg signed [15:0] harmonic_operand;
+    reg        [7:0]  gain_operand;
+    reg        [9:0]  pixel_held;
+
+    always @(posedge clk) begin
+        if (fin_valid) begin
+            gain_operand <= gain[7:0];
+        end
+        if (first_step) begin
+            sine_weight_held <= sine_weight;
+            weight_operand <= cosine_weight;
+            harmonic_operand <= table_cosine;
+            gain_operand <= gain[15:8];
+            pixel_held <= pixel;
+        end
+        if (second_step) begin
+            weight_operand <= sine_weight_held;
+            harmonic_operand <= table_sine;
+        end
+    end
+
+    // GAIN, TWO STEPS ON ONE MULTIPLIER
     reg [23:6] gain_sum;
 
-    wire signed [15:0] weight = second_step ? sine_weight_held : cosine_weight;
-    wire signed [15:0] harmonic = second_step ? table_sine : table_cosine;
-    wire signed [29:0] correction_product = 30'(weight * harmonic);
-    wire        [15:0] phase_base = phase + phase_offset;
-    wire        [29:0] correction_base = second_step ? correction : {phase_base, 14'd0};
-    wire        [7:0]  gain_part = second_step ? gain_high_held : gain[7:0];
-    wire        [23:0] gain_product = amplitude * gain_part;
-    wire        [23:0] gain_base = second_step ? {8'd0, gain_sum[23:8]} : 24'd0;
-    wire        [17:0] gain_total = 18'((gain_base + gain_product) >> 6);
+    wire [23:0] gain_product = amplitude * gain_operand;
+    wire [23:0] gain_base = second_step ? {8'd0, gain_sum[23:8]} : 24'd0;
+    wire [17:0] gain_total = 18'((gain_base + gain_product) >> 6);
 
     always @(posedge clk) begin
         if (first_step | second_step) begin
-            correction <= correction_base + correction_product;
             gain_sum <= gain_total;
+        end
+    end
+
+    // CORRECTION, ONE PRODUCT IN EACH OF THE NEXT TWO CYCLES
+    // The phase and offset enter above bit 14 of the correction sum, which wraps with the phase.
+    reg [29:0] correction;
+
+    wire signed [29:0] correction_product = 30'(weight_operand * harmonic_operand);
+    wire        [29:0] correction_total = correction + correction_product;
+
+    always @(posedge clk) begin
+        if (first_step) begin
+            correction <= {16'(phase + phase_offset), 14'd0};
+        end
+        if (second_step) begin
+            correction <= correction_total;
         end
     end
 
     // OUTPUT
     always @(posedge clk) begin
-        if (stage_valid[2]) begin
-            out_phase <= correction[29:14];
+        if (third_step) begin
+            out_phase <= correction_total[29:14];
             out_amplitude <= (|gain_sum[23:22]) ? 16'hFFFF : gain_sum[21:6];
             out_pixel <= pixel_held;
         end

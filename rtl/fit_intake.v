@@ -66,7 +66,7 @@ module fit_intake (
     end
 
     // ENTRY PIPELINE
-    // The entry waits a cycle before its first harmonic is formed, which keeps the latency at 18.
+    // The entry waits a cycle before its odd-sample sums are formed, which keeps the latency at 18.
     reg front_valid;
     reg front_entry;
     reg harmonic_valid;
@@ -92,7 +92,7 @@ module fit_intake (
         cordic_entry <= harmonic_entry;
     end
 
-    // FIRST HARMONIC IN 1/16 SAMPLE LSB, AND SAMPLE SUM
+    // ODD-SAMPLE SUMS AND SAMPLE SUM
     wire [95:0] harmonic_samples = samples[harmonic_entry];
     wire [14:0] x0 = {3'b000, harmonic_samples[11:0]};
     wire [14:0] x1 = {3'b000, harmonic_samples[23:12]};
@@ -103,29 +103,37 @@ module fit_intake (
     wire [14:0] x6 = {3'b000, harmonic_samples[83:72]};
     wire [14:0] x7 = {3'b000, harmonic_samples[95:84]};
 
-    wire signed [13:0] even_real = 14'(x0 - x4);
-    wire signed [13:0] even_imaginary = 14'(x2 - x6);
-    wire signed [13:0] odd_real = 14'(x1 - x3 - x5 + x7);
-    wire signed [13:0] odd_imaginary = 14'(x1 + x3 - x5 - x7);
-
-    // The odd samples are weighted by 181/256 for the 45 degree twiddles.
-    wire signed [22:0] even_real_wide = {{9{even_real[13]}}, even_real};
-    wire signed [22:0] even_imaginary_wide = {{9{even_imaginary[13]}}, even_imaginary};
-    wire signed [22:0] odd_real_wide = {{9{odd_real[13]}}, odd_real};
-    wire signed [22:0] odd_imaginary_wide = {{9{odd_imaginary[13]}}, odd_imaginary};
-    wire signed [22:0] real_scaled = (even_real_wide <<< 8) + odd_real_wide * 23'sd181;
-    wire signed [22:0] imaginary_scaled = 23'sd0 - (even_imaginary_wide <<< 8) - odd_imaginary_wide * 23'sd181;
-
-    reg signed [19:0] harmonic_real;
-    reg signed [19:0] harmonic_imaginary;
+    reg signed [13:0] odd_real;
+    reg signed [13:0] odd_imaginary;
 
     always @(posedge clk) begin
-        harmonic_real <= 20'(real_scaled >>> 4);
-        harmonic_imaginary <= 20'(imaginary_scaled >>> 4);
+        odd_real <= 14'(x1 - x3 - x5 + x7);
+        odd_imaginary <= 14'(x1 + x3 - x5 - x7);
         if (harmonic_valid) begin
             sum[harmonic_entry] <= x0 + x1 + x2 + x3 + x4 + x5 + x6 + x7;
         end
     end
+
+    // FIRST HARMONIC IN 1/16 SAMPLE LSB
+    // It is finished in the CORDIC's start cycle, which has time to spare, to keep the sums above short.
+    // The even samples are read again from the entry, which holds them until it is taken.
+    wire [12:0] sample0 = {1'b0, samples[cordic_entry][11:0]};
+    wire [12:0] sample2 = {1'b0, samples[cordic_entry][35:24]};
+    wire [12:0] sample4 = {1'b0, samples[cordic_entry][59:48]};
+    wire [12:0] sample6 = {1'b0, samples[cordic_entry][83:72]};
+
+    wire signed [12:0] even_real = sample0 - sample4;
+    wire signed [12:0] even_imaginary = sample2 - sample6;
+
+    // The odd samples are weighted by 181/256 for the 45 degree twiddles.
+    wire signed [22:0] even_real_wide = {{10{even_real[12]}}, even_real};
+    wire signed [22:0] even_imaginary_wide = {{10{even_imaginary[12]}}, even_imaginary};
+    wire signed [22:0] odd_real_wide = {{9{odd_real[13]}}, odd_real};
+    wire signed [22:0] odd_imaginary_wide = {{9{odd_imaginary[13]}}, odd_imaginary};
+    wire signed [22:0] real_scaled = (even_real_wide <<< 8) + odd_real_wide * 23'sd181;
+    wire signed [22:0] imaginary_scaled = 23'sd0 - (even_imaginary_wide <<< 8) - odd_imaginary_wide * 23'sd181;
+    wire signed [19:0] harmonic_real = 20'(real_scaled >>> 4);
+    wire signed [19:0] harmonic_imaginary = 20'(imaginary_scaled >>> 4);
 
     // PHASE AND MAGNITUDE, ONE CORDIC AN ENTRY
     // The angle starts at minus the template phase, plus half an LSB for rounding.

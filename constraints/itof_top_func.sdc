@@ -80,6 +80,16 @@ set_input_delay {*}$core -min 0.0 $core_scan_inputs
 set_output_delay {*}$core -max 4.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
+# Layout times the scan controls at the function period only so that shift paths
+# get hold repair. test_mode selects the raw reset ports past their synchronizers
+# and is held at 0 here, as in function mode, so the reset trees are timed from the
+# synchronizers. scan_en reaches clock gates whose clock comes about 1.7 ns early,
+# so layout gives it 3.0 ns. Sign-off holds both constant in each of its modes.
+if {$mode eq "layout"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_input_delay {*}$core -max 3.0 [get_ports scan_en]
+}
+
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer, so
 # their paths get a bound on delay instead of a port budget.

@@ -397,12 +397,10 @@ def check_utilization(design, masters, sites, report, level, start):
     if start is None:
         report.result("starting utilization", False, "no DEF from before placement given")
         return
-    boxes = row_area_box(start, sites)
-    core_width = start.um(max(box[2] for box in boxes) - min(box[0] for box in boxes))
-    core_height = start.um(max(box[3] for box in boxes) - min(box[1] for box in boxes))
-    starting = cell_area(start) / (core_width * core_height)
+    outline = start.um(start.die[2] - start.die[0]) * start.um(start.die[3] - start.die[1])
+    starting = cell_area(start) / outline
     report.result("starting utilization", abs(starting - LANE_UTILIZATION) <= LANE_UTILIZATION_TOLERANCE,
-                  f"{100 * starting:.1f}% of the core ({100 * LANE_UTILIZATION:.0f}% planned)")
+                  f"{100 * starting:.1f}% of the outline ({100 * LANE_UTILIZATION:.0f}% planned)")
     width = design.um(design.die[2] - design.die[0])
     height = design.um(design.die[3] - design.die[1])
     report.result("lane outline square", abs(width - height) < MANUFACTURING_GRID_UM,

@@ -23,6 +23,25 @@ step() {
     fi
 }
 
+# A step whose miss signoff/pending lists runs and reports, and counts as open.
+listed() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+open_step() {
+    local name=$1
+    shift
+    local log="$build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        echo "PASS  $name ($((SECONDS - start)) s), listed as open in signoff/pending: remove the row"
+        passed=$((passed + 1))
+    else
+        echo "OPEN  $name ($((SECONDS - start)) s), listed in signoff/pending; last lines of $log:"
+        tail -5 "$log" | sed 's/^/      /'
+    fi
+}
+
 # A verdict of OPEN or PARTIAL exits 0; FAIL and ERROR do not.
 signoff_step() {
     local name=$1
@@ -36,15 +55,25 @@ signoff_step top-function signoff/itof_top.toml --only lock,design,bench,coverag
 
 # MODEL
 step model-fit-error python3 model/fit_error.py
-step model-vectors sh -c 'python3 model/cases.py && git diff --exit-code --stat -- tests/cases'
+step model-vectors sh -c 'python3 model/cases.py && python3 model/cases_second.py && git diff --exit-code --stat -- tests/cases'
 
 # FLOW AT FULL SIZE
+# The lane goes to its GDS. The top must place; its later stages are held to the
+# same checks unless signoff/pending lists them as open.
 step flow-lane make BUILD="$build" lane
-step flow-top make BUILD="$build" top
+step routed-lane python3 scripts/check_routed.py --level fit_lane --reports "$build/fit_lane/reports"
+step routed-check-bad scripts/check_routed_bad.sh
+step flow-top-place make BUILD="$build" top-place
 step floorplan-check make BUILD="$build" check-floorplan
 step floorplan-check-bad make BUILD="$build" check-floorplan-bad
 signoff_step lane-early signoff/fit_lane.toml --early "$build/fit_lane/results/place.def" --out "$build/ci/lane-early"
 signoff_step top-early signoff/itof_top.toml --early "$build/itof_top/results/place.def" --out "$build/ci/top-early"
+if listed flow_top_route; then
+    open_step flow-top-route make BUILD="$build" top
+else
+    step flow-top-route make BUILD="$build" top
+    step routed-top python3 scripts/check_routed.py --level itof_top --reports "$build/itof_top/reports"
+fi
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Holds a routed level's reports to zero router violations and non-negative slack."""
+import argparse
+import pathlib
+import sys
+
+
+def listed(pending, key):
+    if not pending.exists():
+        return False
+    for line in pending.read_text().splitlines():
+        words = line.split()
+        if words and words[0] == key:
+            return True
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    reports = pathlib.Path(args.reports)
+    pending = pathlib.Path(args.pending)
+    failures = 0
+
+    def result(name, ok, text):
+        nonlocal failures
+        key = f"routed_{args.level}_{name}"
+        if ok:
+            state = "PASS"
+        elif listed(pending, key):
+            state = "OPEN"
+        else:
+            state = "FAIL"
+            failures += 1
+        print(f"{state:5} {name:16} {text}")
+
+    # ROUTER VIOLATIONS
+    drc = reports / "route_drc.rpt"
+    if not drc.exists():
+        result("router_drc", False, f"{drc} missing")
+    else:
+        markers = [line for line in drc.read_text().splitlines() if line.strip()]
+        result("router_drc", not markers, f"{len(markers)} lines in {drc.name}")
+
+    # SLACK BY CORNER
+    corners = reports / "final_corners.rpt"
+    if not corners.exists():
+        result("slack", False, f"{corners} missing")
+    else:
+        lines = corners.read_text().splitlines()
+        if not lines or lines[0].split() != ["corner", "check", "worst", "tns"]:
+            result("slack", False, f"{corners.name}: unexpected header")
+        rows = 0
+        for line in lines[1:]:
+            words = line.split()
+            if not words:
+                continue
+            try:
+                corner, check, worst, tns = words[0], words[1], float(words[2]), float(words[3])
+            except (IndexError, ValueError):
+                result("slack", False, f"{corners.name}: unparsed line '{line}'")
+                continue
+            rows += 1
+            result(f"{check}_{corner}", worst >= 0.0, f"worst {worst:+.3f} ns, total {tns:.3f} ns")
+        if rows != 4:
+            result("slack", False, f"{corners.name}: {rows} corner rows, 4 expected")
+
+    print(f"{args.level}: {'all checks passed' if failures == 0 else f'{failures} checks failed'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

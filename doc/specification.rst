@@ -512,6 +512,25 @@ is at most 800 um. At 60% starting utilization that is 800 x 800 x 0.6 =
 384,000 um2 of placed cells in a lane, scan flops included. A larger synthesis
 result is answered in the lane's microarchitecture, not in the outline.
 
+The 60% is counted over the lane's outline, as this budget is, so the rows
+inside the two-row margin start at about 61.5%. The planned sizes are
+corrected to what synthesis gives at E = 2 (run records 01 and 02):
+
+==========================  ==============  ===============================
+level                       planned cells   measured
+==========================  ==============  ===============================
+``fit_lane``                22,000          33,080 cells, 380,588 um2 with
+                                            scan flops, a 796.72 um square
+``itof_top`` own logic      20,000          about 4,750 cells, 90,257 um2
+                                            with scan flops
+==========================  ==============  ===============================
+
+The lane holds far more registers than the estimate allowed for (7,608, of
+them 2,048 in the template table), and the top's logic is mostly registers
+beside the SRAMs and pins, so its count lies well under the estimate. Four
+lanes, eight SRAMs and the top logic make an outline of 3,340 x 2,090 um
+(6.98 mm2, 1.60:1).
+
 Bands, from south to north:
 
 ==============  ===========  ==========================================================================

@@ -208,7 +208,24 @@ $(TOP_GDS): $(TOP)/results/final.odb $(LANE_GDS) flow/common/stream_gds.py $(STR
 top-finish: $(TOP_GDS)
 .PHONY: top-finish
 
-top: $(TOP_GDS)
+# CLOCK REPORTS
+# Latency and skew of clk by group (lanes, SRAMs, the top's registers), one
+# corner a session.
+top_fast_libs = LIB_FILES=$(FAST_LIB) ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ff_n40C_1v95.lib"
+define top_clock_report
+$(TOP)/reports/$(1)_clock_groups_$(2).rpt: $(TOP)/results/$(1).odb flow/itof_top/clock_groups.tcl flow/common/clock.tcl
+	env $(top_env) $(3) CLOCK_CHECKPOINT=$(1) CLOCK_CORNER=$(2) $(PNR) flow/itof_top/clock_groups.tcl \
+	    > $(TOP)/logs/$(1)_clock_groups_$(2).log 2>&1 || (tail -20 $(TOP)/logs/$(1)_clock_groups_$(2).log; exit 1)
+endef
+$(eval $(call top_clock_report,cts,ss,))
+$(eval $(call top_clock_report,cts,ff,$(top_fast_libs)))
+$(eval $(call top_clock_report,final,ss,))
+$(eval $(call top_clock_report,final,ff,$(top_fast_libs)))
+TOP_CLOCK_REPORTS = $(foreach stage,cts final,$(foreach corner,ss ff,$(TOP)/reports/$(stage)_clock_groups_$(corner).rpt))
+top-clocks: $(TOP_CLOCK_REPORTS)
+.PHONY: top-clocks
+
+top: $(TOP_GDS) $(TOP_CLOCK_REPORTS)
 
 # PICTURES
 picture: $(LANE)/results/final.odb $(TOP)/results/final.odb

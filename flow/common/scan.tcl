@@ -53,6 +53,62 @@ proc scan_swap {enable_port} {
     return $swapped
 }
 
+# Synthesis ties the test enable of the clock gates that it infers low, and
+# only the gates written in the RTL have scan_en there. Every gate takes the
+# port's net, and a tie cell left driving nothing goes with its net.
+proc scan_clock_gates {enable_port} {
+    set block [ord::get_db_block]
+    set enable [find_port_net $enable_port]
+    set old_nets {}
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SCE]
+        set net [$pin getNet]
+        if {$net eq $enable} continue
+        if {$net ne "NULL"} {
+            lappend old_nets $net
+        }
+        $pin connect $enable
+        incr moved
+    }
+
+    set removed 0
+    foreach net [lsort -unique $old_nets] {
+        if {[llength [$net getBTerms]] > 0} continue
+        set pins [$net getITerms]
+        if {[llength $pins] != 1} continue
+        set tie [[lindex $pins 0] getInst]
+        if {![string match *__conb_* [[$tie getMaster] getName]]} continue
+        [lindex $pins 0] disconnect
+        odb::dbNet_destroy $net
+        if {[llength [lsearch -all -inline -not [lmap pin [$tie getITerms] { $pin getNet }] NULL]] == 0} {
+            odb::dbInst_destroy $tie
+            incr removed
+        }
+    }
+    utl::report "clock gates moved to $enable_port: $moved, tie cells removed: $removed"
+}
+
+# Stops the stage where any clock gate's test enable is not the port's net.
+proc check_scan_clock_gates {enable_port} {
+    set block [ord::get_db_block]
+    set enable [find_port_net $enable_port]
+    set gates 0
+    set wrong {}
+    foreach inst [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        incr gates
+        if {[[$inst findITerm SCE] getNet] ne $enable} {
+            lappend wrong [$inst getName]
+        }
+    }
+    if {[llength $wrong] > 0} {
+        utl::error FLW 13 "[llength $wrong] of $gates clock gates have no $enable_port on SCE, first [lindex $wrong 0]"
+    }
+    utl::report "clock gates with $enable_port on SCE: $gates of $gates"
+}
+
 proc cell_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

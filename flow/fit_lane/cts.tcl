@@ -9,7 +9,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # CLOCK TREE
 # The lane may spend 2.0 ns of the 6.0 ns insertion cap, so the tree runs on
 # the thick met3 and met4 with strong clock buffers, and its skew is bounded
-# so that the builder does not trade it for slack.
+# so that the builder does not trade it for slack. Inverters, larger clusters
+# or a looser skew bound gave no shorter tree here.
+source $::env(FLOW_DIR)/common/clock.tcl
+set gates [upsize_clock_gates]
+detailed_placement
 set_wire_rc -clock -layers {met3 met4}
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -17,6 +21,7 @@ clock_tree_synthesis \
     -max_slew 0.22 \
     -max_skew 0.15
 set_propagated_clock [all_clocks]
+keep_clock_gates $gates
 report_cts -out_file $::env(REPORTS_DIR)/cts_tree.rpt
 
 # PORT BUDGETS

@@ -1,25 +1,275 @@
 set checkpoint place
 set corners {slow fast}
 source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
 run_hook cts
 
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# CLOCK TREES
-# clk runs from the west pin along the dispatcher band to the four lanes, the
-# sixteen SRAM clock pins and the top's own registers. The builder counts each
-# lane's own insertion from its timing view, so the top's registers come out
-# balanced to the lane pin arrival plus that insertion. pclk gets its own small
-# tree in the west corridor.
 set_wire_rc -clock -layers {met4 met5}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_cells {}
+
+proc box_center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Places a trunk buffer at a point given in microns, fed from the input net,
+# and returns the net that it drives.
+proc trunk_buffer {name x y input} {
+    set inst [odb::dbInst_create $::block $::trunk_master $name]
+    $inst setLocation [expr {round($x * $::dbu) - [$::trunk_master getWidth] / 2}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    lappend ::trunk_cells $inst
+    return $output
+}
+
+# CLOCK GATES
+set gates [upsize_clock_gates]
+
+# SINKS OF CLK
+# The lanes' clock pins get taps of their own, and so does every clock gate,
+# whose branch can then start early enough to be balanced against the plain
+# registers. The registers and SRAM clock pins are split by band, south to
+# north, one tap a band.
+set clock_net [[$block findBTerm clk] getNet]
+set lane_top 0.0
+set sram_rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fit_lane"} {
+        set lane_top [expr {max($lane_top, [$box yMax] / double($dbu))}]
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend sram_rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+}
+set sram_rows [lsort -real -unique $sram_rows]
+set band_limits [concat $lane_top $sram_rows]
+
+set lane_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    $iterm disconnect
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fit_lane"} {
+        lappend lane_pins [list [lindex [box_center [$iterm getBBox]] 0] $iterm]
+        continue
+    }
+    set y [lindex [box_center [$iterm getBBox]] 1]
+    set band 0
+    foreach limit $band_limits {
+        if {$y >= $limit} {
+            incr band
+        }
+    }
+    if {[string match *__sdlclkp_* $master]} {
+        lappend tap_sinks(gate[array size tap_sinks]) $iterm
+    } else {
+        lappend tap_sinks(band$band) $iterm
+    }
+}
+set lane_pins [lsort -real -index 0 $lane_pins]
+
+# DISPATCHER BAND
+# The band lies between the top edge of the lanes and the lower SRAM row.
+set sram_bottom 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fit_lane"} {
+        set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+    }
+}
+set trunk_y [expr {($lane_top + $sram_bottom) / 2.0}]
+utl::report [format "dispatcher band %.2f to %.2f um, trunk at %.2f um" $lane_top $sram_bottom $trunk_y]
+
+# TRUNK
+# The trunk runs from the west pin along the middle of the band to the centre
+# of the lanes, with a repeater at most every 900 um, and splits there into a
+# west and an east branch, each feeding the taps of two lanes. Every lane pin
+# is so reached through the same number of buffers over about the same wire.
+lassign [box_center [[$block findBTerm clk] getBBox]] pin_x pin_y
+set root_x [expr {$pin_x + 12.0}]
+set net [trunk_buffer clk_trunk_root $root_x $pin_y $clock_net]
+
+set lane_xs [lmap entry $lane_pins { lindex $entry 0 }]
+set center_x [expr {([lindex $lane_xs 0] + [lindex $lane_xs end]) / 2.0}]
+set segments [expr {int(ceil(($center_x - $root_x) / 900.0))}]
+for {set index 1} {$index < $segments} {incr index} {
+    set x [expr {$root_x + $index * ($center_x - $root_x) / $segments}]
+    set net [trunk_buffer clk_trunk_$index $x $trunk_y $net]
+}
+set center_net [trunk_buffer clk_trunk_center $center_x $trunk_y $net]
+set feeds [list $center_x $center_net]
+
+set half [expr {[llength $lane_pins] / 2}]
+set branches [list west [lrange $lane_pins 0 [expr {$half - 1}]] east [lrange $lane_pins $half end]]
+set taps {}
+foreach {side pins} $branches {
+    set xs [lmap entry $pins { lindex $entry 0 }]
+    set branch_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+    set branch_net [trunk_buffer clk_trunk_$side $branch_x $trunk_y $center_net]
+    lappend feeds $branch_x $branch_net
+    foreach entry $pins {
+        lassign $entry x iterm
+        set lane [[$iterm getInst] getName]
+        set tap_net [trunk_buffer clk_tap_$lane $x [expr {$lane_top + 12.0}] $branch_net]
+        $iterm connect $tap_net
+    }
+}
+
+# TAPS OF THE TOP LOGIC
+# Each tap stands beside the one of the centre and branch buffers that lies
+# nearest its sinks, so that the trunk carries no long stubs, and its own
+# tree spans the way to them.
+set tree_nets {}
+set offset 0
+foreach group [lsort -dictionary [array names tap_sinks]] {
+    set sum_x 0.0
+    foreach iterm $tap_sinks($group) {
+        set sum_x [expr {$sum_x + [lindex [box_center [$iterm getBBox]] 0]}]
+    }
+    set x [expr {$sum_x / [llength $tap_sinks($group)]}]
+    set nearest ""
+    foreach {feed_x feed_net} $feeds {
+        if {$nearest eq "" || abs($feed_x - $x) < $distance} {
+            set nearest $feed_net
+            set nearest_x $feed_x
+            set distance [expr {abs($feed_x - $x)}]
+        }
+    }
+    set tap_y [expr {$trunk_y + ($offset % 2 ? -12.0 : 12.0)}]
+    set tap_x [expr {$nearest_x + 8.0 * ($offset / 2 % 6 - 2.5)}]
+    set tap_net [trunk_buffer clk_tap_$group $tap_x $tap_y $nearest]
+    foreach iterm $tap_sinks($group) {
+        $iterm connect $tap_net
+    }
+    lappend taps clk_tap_$group
+    lappend tree_nets [$tap_net getName]
+    incr offset
+}
+global_connect
+detailed_placement
+
+# TREES BELOW THE TAPS
+# Only the taps of the top logic, the gated nets and pclk get a tree; the
+# trunk stays as placed.
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+        lappend tree_nets [$gated getName]
+    }
+}
 clock_tree_synthesis \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_slew 0.22 \
-  -max_skew 0.2
+    -clk_nets $tree_nets \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_slew 0.22 \
+    -max_skew 0.2
 set_propagated_clock [all_clocks]
+keep_clock_gates $gates
 report_cts -out_file $::env(REPORTS_DIR)/cts_tree.rpt
+
+# BALANCE
+# Each tap is held to the latest of them by delay buffers in front of it. A
+# lane tap counts the lane's registers, through the mean of the insertion
+# that the lane's own slow view gives; every other tap counts the registers
+# and SRAM clock pins below it, gated ones included.
+set lane_view [lsearch -inline $::env(ADDITIONAL_LIBS) *fit_lane*]
+foreach entry $lane_pins {
+    lappend taps clk_tap_[[[lindex $entry 1] getInst] getName]
+}
+
+proc tap_above {iterm taps} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[lsearch -exact $taps [$driver getName]] >= 0} {
+            return [$driver getName]
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set port [get_property [get_property $pin liberty_port] name]
+    set tap [tap_above [$inst findITerm $port] $taps]
+    if {$tap eq ""} continue
+    set inside 0.0
+    if {[[$inst getMaster] getName] eq "fit_lane"} {
+        set slew [get_property $pin slew_max_rise]
+        set inside [expr {([block_clock_insertion $lane_view $port min $slew] + [block_clock_insertion $lane_view $port max $slew]) / 2.0}]
+    }
+    lappend tap_pins($tap) [list $pin $inside]
+}
+
+proc tap_arrivals {} {
+    estimate_parasitics -placement
+    set result {}
+    foreach tap [lsort [array names ::tap_pins]] {
+        set sum 0.0
+        foreach entry $::tap_pins($tap) {
+            lassign $entry pin inside
+            set sum [expr {$sum + [get_property $pin arrival_max_rise] + $inside}]
+        }
+        lappend result $tap [expr {$sum / [llength $::tap_pins($tap)]}]
+    }
+    return $result
+}
+
+# The target is the latest tap as the tree builder left it, so that a tap
+# pushed past it by one buffer does not raise it for the rest.
+set step 0.16
+set arrivals [tap_arrivals]
+dict for {tap arrival} $arrivals {
+    utl::report [format "%-24s %5d sinks, mean %.3f ns before balancing" $tap [llength $tap_pins($tap)] $arrival]
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+for {set round 1} {$round <= 16} {incr round} {
+    set early [dict filter $arrivals script {tap arrival} { expr {$arrival < $target - $step / 2} }]
+    utl::report [format "balance round %d: target %.3f ns, %d taps early" $round $target [dict size $early]]
+    if {[dict size $early] == 0} break
+    foreach tap [dict keys $early] {
+        lassign [box_center [[$block findInst $tap] getBBox]] x y
+        set delay [insert_buffer -load_pins [get_pins $tap/A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+            -location [list $x $y] -buffer_name clk_delay -net_name clk_delay]
+        lappend trunk_cells [$block findInst [get_full_name $delay]]
+    }
+    set arrivals [tap_arrivals]
+}
+dict for {tap arrival} [tap_arrivals] {
+    utl::report [format "%-24s %5d sinks, mean %.3f ns" $tap [llength $tap_pins($tap)] $arrival]
+}
+foreach cell $trunk_cells {
+    $cell setDoNotTouch 1
+}
+report_clock_groups $::env(REPORTS_DIR)/cts_clock_groups.rpt $lane_view
 
 # PORT BUDGETS
 set clock_tree_built 1
@@ -36,9 +286,9 @@ check_placement
 # CLOCK AND TIMING REPORTS
 estimate_parasitics -placement
 set latency $::env(REPORTS_DIR)/cts_latency.rpt
-report_clock_latency -clock clk > $latency
-report_clock_skew -clock clk >> $latency
-report_checks -path_delay min -format full_clock -to [get_pins -of_objects [get_cells -filter "ref_name == fit_lane"] -filter "name == clk"] >> $latency
+report_clock_latency -clock clk -include_internal_latency > $latency
+report_clock_skew -clock clk -include_internal_latency >> $latency
+report_clock_groups $::env(REPORTS_DIR)/cts_clock_groups.rpt $lane_view
 report_stage cts
 report_corners cts
 

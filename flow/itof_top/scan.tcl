@@ -23,4 +23,8 @@ foreach {group_name inst_name} $members {
 }
 utl::report "fenced registers after the swap: [expr {[llength $members] / 2}]"
 
+# CLOCK GATES
+scan_clock_gates scan_en
+check_scan_clock_gates scan_en
+
 save_checkpoint scan

@@ -1,0 +1,27 @@
+Runs
+====
+
+One row a run that decided something. Slack in ns at ss_100C_1v60 (setup)
+and ff_n40C_1v95 (hold) unless marked; area is standard-cell area with scan
+flops.
+
+===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
+rec  commit   level     stage         WNS      TNS      hold     overflow  DRC    area (um2)   note
+===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
+01   4327129  fit_lane  synthesis     +0.08    0        \-       \-        \-     477,617      E = 2
+01   4327129  fit_lane  synthesis     +0.01    0        \-       \-        \-     569,467      E = 4
+02   990409d  fit_lane  synthesis     \-       \-       \-       \-        \-     380,588      shrunk
+03   2787063  fit_lane  placement     +0.50    0        \-       \-        \-     380,588      ideal
+03   2787063  fit_lane  route         +0.164   0        +0.071   0         0      418,033      routed
+04   0ac3196  itof_top  placement     -0.62    -2.71    +0.19    \-        \-     90,257       scan
+04   2787063  itof_top  placement     +1.00    0        +0.17    \-        \-     90,257       fixed
+04   2787063  itof_top  global route  -0.891   -158.1   +0.101   138       \-     \-           open
+===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
+
+The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
+(record 03). Records:
+
+- 01_first_synthesis.rst
+- 02_lane_area.rst
+- 03_lane_layout.rst
+- 04_top_placement.rst

@@ -68,3 +68,8 @@ load_ff = 10
 name = "test_mode"
 input_ns = [0.0, 7.0]
 driver = "sky130_fd_sc_hd__buf_4"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset arrives already synchronized from the top, so the lane has no synchronizer for test_mode to bypass; the port stays so that the lane's scan interface matches the top's"

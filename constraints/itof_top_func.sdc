@@ -82,12 +82,19 @@ set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
 # Layout times the scan controls at the function period only so that shift paths
 # get hold repair. test_mode selects the raw reset ports past their synchronizers
-# and is held at 0 here, as in function mode, so the reset trees are timed from the
-# synchronizers. scan_en reaches clock gates whose clock comes about 1.7 ns early,
-# so layout gives it 3.0 ns. Sign-off holds both constant in each of its modes.
+# and reaches every reset pin through the reset trees, so layout gives it 1.0 ns:
+# the trees are then built for the synchronizers' timing and test_mode still gets
+# buffers of its own. scan_en reaches clock gates whose clock comes about 1.7 ns
+# early, so layout gives it 3.0 ns. Sign-off holds both constant in each mode.
 if {$mode eq "layout"} {
-    set_case_analysis 0 [get_ports test_mode]
+    set_input_delay {*}$core -max 1.0 [get_ports test_mode]
     set_input_delay {*}$core -max 3.0 [get_ports scan_en]
+    # scan_en also reaches the scan enables of the pclk registers. That branch
+    # is timed from pclk, because the clk port delay carries the clk tree's
+    # latency into the clk-to-pclk bound.
+    set_input_delay {*}$apb -max 3.0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # RESETS

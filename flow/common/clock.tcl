@@ -1,6 +1,6 @@
 # Clock gates come from synthesis at the smallest drive. Each gate drives a
-# subtree of its own, and at drive 1 it costs the gated registers about
-# 0.3 ns of insertion, so every gate goes to drive 4 before the tree is built.
+# subtree of its own, and at drive 1 the lane's tree came out 0.45 ns longer,
+# so every gate goes to drive 4 before the tree is built.
 proc upsize_clock_gates {} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     set gates {}
@@ -105,4 +105,111 @@ proc report_clock_groups {file block_view} {
     set last [tcl::mathfunc::max {*}$lasts]
     puts $report [format "%-10s %6s %8.3f %8.3f %8.3f" flat "" $first $last [expr {$last - $first}]]
     close $report
+}
+
+# TAPS OF A DESIGNED TRUNK
+# Walks up the clock network from a sink through buffers and clock gates to
+# the tap that feeds it.
+proc tap_above {iterm taps} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[lsearch -exact $taps [$driver getName]] >= 0} {
+            return [$driver getName]
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+# The registers and SRAM clock pins below each tap, each with the insertion
+# that follows the pin. That is the mean of the block view's own insertion for
+# a hardened block and nothing for the others.
+proc tap_sinks {taps block_view} {
+    set block [ord::get_db_block]
+    set sinks [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set port [get_property [get_property $pin liberty_port] name]
+        set tap [tap_above [$inst findITerm $port] $taps]
+        if {$tap eq ""} continue
+        set inside 0.0
+        if {[[$inst getMaster] isBlock] && ![string match sky130_sram_* [[$inst getMaster] getName]]} {
+            set slew [get_property $pin slew_max_rise]
+            set inside [expr {([block_clock_insertion $block_view $port min $slew] \
+                + [block_clock_insertion $block_view $port max $slew]) / 2.0}]
+        }
+        dict lappend sinks $tap [list $pin $inside]
+    }
+    return $sinks
+}
+
+proc tap_arrivals {sinks parasitics} {
+    estimate_parasitics -$parasitics
+    set result [dict create]
+    dict for {tap entries} $sinks {
+        set sum 0.0
+        foreach entry $entries {
+            lassign $entry pin inside
+            set sum [expr {$sum + [get_property $pin arrival_max_rise] + $inside}]
+        }
+        dict set result $tap [expr {$sum / [llength $entries]}]
+    }
+    return $result
+}
+
+# Puts delay buffers in front of every tap whose sinks see the clock earlier,
+# on average, than those of the latest tap, until it is within half a buffer
+# of it. Gaps over 0.8 ns take clock delay cells first, which keeps the chains
+# short in the crowded dispatcher band. The target stays that of the first look, so that a tap pushed past it
+# by one buffer does not raise it for the rest.
+proc balance_taps {taps block_view parasitics} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step 0.16
+    set sinks [tap_sinks $taps $block_view]
+    set arrivals [tap_arrivals $sinks $parasitics]
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set delays 0
+    for {set round 1} {$round <= 16} {incr round} {
+        set early [dict filter $arrivals script {tap arrival} { expr {$arrival < $target - $step / 2} }]
+        if {[dict size $early] == 0} break
+        foreach tap [dict keys $early] {
+            set inst [$block findInst $tap]
+            set box [$inst getBBox]
+            set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            set cell sky130_fd_sc_hd__clkbuf_2
+            if {[dict get $arrivals $tap] < $target - 0.8} {
+                set cell sky130_fd_sc_hd__clkdlybuf4s50_1
+            }
+            $inst setDoNotTouch 0
+            set delay [insert_buffer -load_pins [get_pins $tap/A] -buffer_cell $cell \
+                -location $location -buffer_name clk_delay -net_name clk_delay]
+            $inst setDoNotTouch 1
+            [$block findInst [get_full_name $delay]] setDoNotTouch 1
+            incr delays
+        }
+        set arrivals [tap_arrivals $sinks $parasitics]
+    }
+    dict for {tap arrival} $arrivals {
+        utl::report [format "%-24s %5d sinks, mean %.3f ns" $tap [llength [dict get $sinks $tap]] $arrival]
+    }
+    utl::report [format "taps balanced to %.3f ns with %d delay buffers" $target $delays]
 }

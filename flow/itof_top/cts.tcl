@@ -37,8 +37,8 @@ set gates [upsize_clock_gates]
 # SINKS OF CLK
 # The lanes' clock pins get taps of their own, and so does every clock gate,
 # whose branch can then start early enough to be balanced against the plain
-# registers. The registers and SRAM clock pins are split by band, south to
-# north, one tap a band.
+# registers. The registers and SRAM clock pins are split into bands at the top
+# edge of the lanes and at the middle of each SRAM row.
 set clock_net [[$block findBTerm clk] getNet]
 set lane_top 0.0
 set sram_rows {}
@@ -106,7 +106,7 @@ for {set index 1} {$index < $segments} {incr index} {
     set net [trunk_buffer clk_trunk_$index $x $trunk_y $net]
 }
 set center_net [trunk_buffer clk_trunk_center $center_x $trunk_y $net]
-set feeds [list $center_x $center_net]
+set feeds [list center $center_x $center_net]
 
 set half [expr {[llength $lane_pins] / 2}]
 set branches [list west [lrange $lane_pins 0 [expr {$half - 1}]] east [lrange $lane_pins $half end]]
@@ -115,7 +115,7 @@ foreach {side pins} $branches {
     set xs [lmap entry $pins { lindex $entry 0 }]
     set branch_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
     set branch_net [trunk_buffer clk_trunk_$side $branch_x $trunk_y $center_net]
-    lappend feeds $branch_x $branch_net
+    lappend feeds $side $branch_x $branch_net
     foreach entry $pins {
         lassign $entry x iterm
         set lane [[$iterm getInst] getName]
@@ -125,28 +125,58 @@ foreach {side pins} $branches {
 }
 
 # TAPS OF THE TOP LOGIC
-# Each tap stands beside the one of the centre and branch buffers that lies
-# nearest its sinks, so that the trunk carries no long stubs, and its own
-# tree spans the way to them.
+# Each tap stands beside the centre or branch buffer nearest its sinks, which
+# keeps long stubs off the trunk, and its own tree spans the way to them. The
+# taps of the logic south of the lanes stand among their sinks instead, since
+# the router's estimate of a tree across the row of lanes ran 0.6 ns late.
+# Registers more than 800 um from the median of their band get a tap of their
+# own, so that a few of them do not stretch a tree across the die.
+proc nearest_feed {x} {
+    set nearest {}
+    foreach {name feed_x feed_net} $::feeds {
+        if {[llength $nearest] == 0 || abs($feed_x - $x) < [lindex $nearest 0]} {
+            set nearest [list [expr {abs($feed_x - $x)}] $name $feed_x $feed_net]
+        }
+    }
+    lrange $nearest 1 end
+}
+
+foreach group [array names tap_sinks] {
+    if {![string match band* $group]} continue
+    set xs [lsort -real [lmap iterm $tap_sinks($group) { lindex [box_center [$iterm getBBox]] 0 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set near {}
+    foreach iterm $tap_sinks($group) {
+        set x [lindex [box_center [$iterm getBBox]] 0]
+        if {abs($x - $middle) > 800.0} {
+            lappend tap_sinks($group\_[lindex [nearest_feed $x] 0]) $iterm
+        } else {
+            lappend near $iterm
+        }
+    }
+    set tap_sinks($group) $near
+}
+
 set tree_nets {}
 set offset 0
 foreach group [lsort -dictionary [array names tap_sinks]] {
     set sum_x 0.0
+    set sum_y 0.0
     foreach iterm $tap_sinks($group) {
-        set sum_x [expr {$sum_x + [lindex [box_center [$iterm getBBox]] 0]}]
+        lassign [box_center [$iterm getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
-    set x [expr {$sum_x / [llength $tap_sinks($group)]}]
-    set nearest ""
-    foreach {feed_x feed_net} $feeds {
-        if {$nearest eq "" || abs($feed_x - $x) < $distance} {
-            set nearest $feed_net
-            set nearest_x $feed_x
-            set distance [expr {abs($feed_x - $x)}]
-        }
-    }
+    set sink_x [expr {$sum_x / [llength $tap_sinks($group)]}]
+    set sink_y [expr {$sum_y / [llength $tap_sinks($group)]}]
+    lassign [nearest_feed $sink_x] name feed_x feed_net
     set tap_y [expr {$trunk_y + ($offset % 2 ? -12.0 : 12.0)}]
-    set tap_x [expr {$nearest_x + 8.0 * ($offset / 2 % 6 - 2.5)}]
-    set tap_net [trunk_buffer clk_tap_$group $tap_x $tap_y $nearest]
+    set tap_x [expr {$feed_x + 8.0 * ($offset / 2 % 6 - 2.5)}]
+    if {$sink_y < $lane_top} {
+        set tap_x $sink_x
+        set tap_y $sink_y
+    }
+    set tap_net [trunk_buffer clk_tap_$group $tap_x $tap_y $feed_net]
     foreach iterm $tap_sinks($group) {
         $iterm connect $tap_net
     }
@@ -158,7 +188,7 @@ global_connect
 detailed_placement
 
 # TREES BELOW THE TAPS
-# Only the taps of the top logic, the gated nets and pclk get a tree; the
+# Only the taps of the top logic, the gated nets and pclk get a tree, and the
 # trunk stays as placed.
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 foreach gate $gates {
@@ -178,98 +208,17 @@ keep_clock_gates $gates
 report_cts -out_file $::env(REPORTS_DIR)/cts_tree.rpt
 
 # BALANCE
-# Each tap is held to the latest of them by delay buffers in front of it. A
-# lane tap counts the lane's registers, through the mean of the insertion
-# that the lane's own slow view gives; every other tap counts the registers
-# and SRAM clock pins below it, gated ones included.
-set lane_view [lsearch -inline $::env(ADDITIONAL_LIBS) *fit_lane*]
+# A lane tap counts the lane's registers through the insertion that the
+# lane's own slow view gives, every other tap the registers and SRAM clock
+# pins below it, gated ones included. Each is brought to the latest.
 foreach entry $lane_pins {
     lappend taps clk_tap_[[[lindex $entry 1] getInst] getName]
-}
-
-proc tap_above {iterm taps} {
-    while {1} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin getIoType] eq "OUTPUT"} {
-                set driver [$pin getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        if {[lsearch -exact $taps [$driver getName]] >= 0} {
-            return [$driver getName]
-        }
-        set iterm [$driver findITerm A]
-        if {$iterm eq "NULL"} {
-            set iterm [$driver findITerm CLK]
-        }
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-}
-
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {$inst eq "NULL" || [string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
-    set port [get_property [get_property $pin liberty_port] name]
-    set tap [tap_above [$inst findITerm $port] $taps]
-    if {$tap eq ""} continue
-    set inside 0.0
-    if {[[$inst getMaster] getName] eq "fit_lane"} {
-        set slew [get_property $pin slew_max_rise]
-        set inside [expr {([block_clock_insertion $lane_view $port min $slew] + [block_clock_insertion $lane_view $port max $slew]) / 2.0}]
-    }
-    lappend tap_pins($tap) [list $pin $inside]
-}
-
-proc tap_arrivals {} {
-    estimate_parasitics -placement
-    set result {}
-    foreach tap [lsort [array names ::tap_pins]] {
-        set sum 0.0
-        foreach entry $::tap_pins($tap) {
-            lassign $entry pin inside
-            set sum [expr {$sum + [get_property $pin arrival_max_rise] + $inside}]
-        }
-        lappend result $tap [expr {$sum / [llength $::tap_pins($tap)]}]
-    }
-    return $result
-}
-
-# The target is the latest tap as the tree builder left it, so that a tap
-# pushed past it by one buffer does not raise it for the rest.
-set step 0.16
-set arrivals [tap_arrivals]
-dict for {tap arrival} $arrivals {
-    utl::report [format "%-24s %5d sinks, mean %.3f ns before balancing" $tap [llength $tap_pins($tap)] $arrival]
-}
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-for {set round 1} {$round <= 16} {incr round} {
-    set early [dict filter $arrivals script {tap arrival} { expr {$arrival < $target - $step / 2} }]
-    utl::report [format "balance round %d: target %.3f ns, %d taps early" $round $target [dict size $early]]
-    if {[dict size $early] == 0} break
-    foreach tap [dict keys $early] {
-        lassign [box_center [[$block findInst $tap] getBBox]] x y
-        set delay [insert_buffer -load_pins [get_pins $tap/A] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
-            -location [list $x $y] -buffer_name clk_delay -net_name clk_delay]
-        lappend trunk_cells [$block findInst [get_full_name $delay]]
-    }
-    set arrivals [tap_arrivals]
-}
-dict for {tap arrival} [tap_arrivals] {
-    utl::report [format "%-24s %5d sinks, mean %.3f ns" $tap [llength $tap_pins($tap)] $arrival]
 }
 foreach cell $trunk_cells {
     $cell setDoNotTouch 1
 }
-report_clock_groups $::env(REPORTS_DIR)/cts_clock_groups.rpt $lane_view
+set lane_view [lsearch -inline $::env(ADDITIONAL_LIBS) *fit_lane*]
+balance_taps $taps $lane_view placement
 
 # PORT BUDGETS
 set clock_tree_built 1
@@ -288,7 +237,6 @@ estimate_parasitics -placement
 set latency $::env(REPORTS_DIR)/cts_latency.rpt
 report_clock_latency -clock clk -include_internal_latency > $latency
 report_clock_skew -clock clk -include_internal_latency >> $latency
-report_clock_groups $::env(REPORTS_DIR)/cts_clock_groups.rpt $lane_view
 report_stage cts
 report_corners cts
 

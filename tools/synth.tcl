@@ -44,8 +44,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits 2
 
 # BUILD
-synthesize
+# The stages and hints let equivalence checking follow the inferred clock
+# gates and the rewrites from the RTL to the netlist.
+file delete -force $results/synth_stages $results/synth_hints
+synthesize -stages $results/synth_stages
 write_netlist $results/synth.v
+write_hints $results/synth_hints
 
 # REPORTS
 report_results > $reports/synth_results.rpt

@@ -7,3 +7,7 @@ SIM = poppy sim
 EQUIV = eqcheck
 
 export HOOKS_DIR = $(CURDIR)/tools/hooks
+
+# Testbench on netlists, run in the folder of its file list:
+# $(call SIM_NETLIST,FILE_LIST,TOP)
+SIM_NETLIST = $(SIM) -nospecify --threads $(THREADS) -f $(1) --top $(2)

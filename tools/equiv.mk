@@ -1,0 +1,3 @@
+EQUIV_CHECK = tools/equiv.sh
+EQUIV_BUDGET ?= 600
+export EQUIV_BUDGET

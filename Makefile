@@ -1,5 +1,6 @@
 BUILD ?= build
 include tools/tools.mk
+include tools/equiv.mk
 
 # KIT
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
@@ -260,7 +261,107 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP)
 
+# EQUIVALENCE
+# The last netlist of each level is proved against the RTL with scan_en and
+# test_mode held low. scan_out leaves both sides, because the RTL ties the
+# chains that layout stitches. The top keeps the lanes and the SRAMs as boxes
+# compared at their pins, since each lane is proved at its own level.
+EQUIV_CONSTANTS = scan_en=0 test_mode=0
+EQUIV_REMOVED_PORTS = scan_out
+export EQUIV_CONSTANTS EQUIV_REMOVED_PORTS
+lane_equiv_env = $(lane_env) RTL_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(LANE_PARAMETERS)" \
+                 EQUIV_LIBS=$(SLOW_LIB) EQUIV_CLOCKS=clk
+top_equiv_env = $(top_env) RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=fit_lane SYNTH_PARAMETERS= \
+                EQUIV_LIBS="$(SLOW_LIB) $(SRAM_LIB)" EQUIV_CLOCKS="clk pclk"
+
+# The top's last stage is the latest checkpoint that is newer than the one
+# before it, since older ones are left from an earlier run. Only the finish
+# writes a netlist, so an earlier stage's netlist is written from its DEF.
+TOP_EQUIV_NETLIST = $(TOP)/equiv_netlist.v
+define top_equiv_netlist
+	stage=place; \
+	for next in cts route final; do \
+	    [ $(TOP)/results/$$next.odb -nt $(TOP)/results/$$stage.odb ] || break; \
+	    stage=$$next; \
+	done; \
+	echo "itof_top: last stage $$stage"; \
+	if [ $$stage = final ]; then \
+	    cp $(TOP)/results/final.v $(TOP_EQUIV_NETLIST); \
+	else \
+	    env $(top_env) LAYOUT_DEF=$(TOP)/results/$$stage.def NETLIST_OUT=$(TOP_EQUIV_NETLIST) \
+	        openroad -exit -no_splash scripts/write_netlist.tcl > $(TOP)/logs/equiv_netlist.log 2>&1 \
+	        || (tail -20 $(TOP)/logs/equiv_netlist.log; exit 1); \
+	fi
+endef
+
+.PHONY: equiv equiv-lane equiv-top equiv-bad
+equiv: equiv-lane equiv-top
+
+equiv-lane: $(LANE)/results/final.odb
+	env $(lane_equiv_env) EQUIV_NETLIST=$(LANE)/results/final.v EQUIV_DIR=$(LANE)/equiv $(EQUIV_CHECK)
+
+equiv-top: $(TOP)/results/place.odb $(SRAM_LIB)
+	$(top_equiv_netlist)
+	env $(top_equiv_env) EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) EQUIV_DIR=$(TOP)/equiv $(EQUIV_CHECK)
+
+# The check must fail on the top's netlist with its first two-input NAND
+# turned into a NOR.
+equiv-bad: $(TOP)/results/place.odb $(SRAM_LIB)
+	$(top_equiv_netlist)
+	python3 scripts/netlist_copy.py $(TOP_EQUIV_NETLIST) $(TOP)/equiv_damaged.v \
+	    --swap-cell sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1
+	env $(top_equiv_env) EQUIV_NETLIST=$(TOP)/equiv_damaged.v EQUIV_DIR=$(TOP)/equiv_bad EQUIV_EXPECT=different \
+	    $(EQUIV_CHECK)
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) scripts/ci.sh
+
+# NETLIST SIMULATION
+# Scan shift through every chain and a four-state reset check, on the lane's
+# routed netlist and on the top's latest netlist with the lane's inside. The
+# -bad targets pass only when the check fails on a damaged copy.
+CHECKS = $(BUILD)/checks
+SRAM_MODEL = $(BUILD)/kit/$(SRAM)_quiet.v
+LANE_NETLIST = $(LANE)/results/final.v
+TOP_NETLIST = $(if $(wildcard $(TOP)/results/final.v),$(TOP)/results/final.v,$(TOP)/results/place.v)
+TOP_NETLIST_FILES = $(SRAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST)
+scan_shift_run = SIM_RUN="$(call SIM_NETLIST,files.f,scan_shift_tb)" scripts/scan_shift.sh
+reset_x_run = SIM_RUN="$(call SIM_NETLIST,files.f,reset_x_tb)" scripts/reset_x.sh
+
+# The kit's SRAM model prints every access unless VERBOSE is 0.
+$(SRAM_MODEL): $(SRAM_DIR)/verilog/$(SRAM).v
+	@mkdir -p $(@D)
+	sed 's/VERBOSE = 1/VERBOSE = 0/' $< > $@
+
+# The top is simulated from its placed database until it is routed.
+$(TOP)/results/place.v: $(TOP)/results/place.odb scripts/scan_shift_netlist.tcl
+	env RESULTS_DIR=$(TOP)/results CHECKPOINT=place NETLIST_OUT=$@ $(PNR) scripts/scan_shift_netlist.tcl \
+	    > $(TOP)/logs/place_netlist.log 2>&1 || (tail -20 $(TOP)/logs/place_netlist.log; exit 1)
+
+scan-shift: $(LANE_NETLIST) $(TOP_NETLIST) $(SRAM_MODEL)
+	$(scan_shift_run) $(CHECKS)/scan_shift_lane $(LANE)/logs/stitch.log - $(LANE_NETLIST)
+	$(scan_shift_run) $(CHECKS)/scan_shift_top $(LANE)/logs/stitch.log $(TOP)/logs/stitch.log $(TOP_NETLIST_FILES)
+
+# The second run shifts the top with test_mode low, where the synchronizers'
+# shifted values reach the domain resets.
+scan-shift-bad: $(LANE_NETLIST) $(TOP_NETLIST) $(SRAM_MODEL)
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	python3 scripts/scan_shift_damage.py $(LANE_NETLIST) $(CHECKS)/scan_shift_bad/fit_lane.v
+	! $(scan_shift_run) $(CHECKS)/scan_shift_bad $(LANE)/logs/stitch.log - $(CHECKS)/scan_shift_bad/fit_lane.v
+	! SIM_RUN="$(call SIM_NETLIST,files.f,scan_shift_tb) +no_test_mode" scripts/scan_shift.sh \
+	    $(CHECKS)/scan_shift_bad_top $(LANE)/logs/stitch.log $(TOP)/logs/stitch.log $(TOP_NETLIST_FILES)
+
+reset-x: $(LANE_NETLIST) $(TOP_NETLIST) $(SRAM_MODEL)
+	$(reset_x_run) $(CHECKS)/reset_x_lane fit_lane $(LANE_NETLIST)
+	$(reset_x_run) $(CHECKS)/reset_x_top itof_top $(TOP_NETLIST_FILES)
+
+reset-x-bad: $(LANE_NETLIST) $(TOP_NETLIST) $(SRAM_MODEL)
+	@mkdir -p $(CHECKS)/reset_x_bad_lane $(CHECKS)/reset_x_bad_top
+	python3 scripts/reset_x_damage.py $(LANE_NETLIST) $(CHECKS)/reset_x_bad_lane/fit_lane.v res_valid
+	! $(reset_x_run) $(CHECKS)/reset_x_bad_lane fit_lane $(CHECKS)/reset_x_bad_lane/fit_lane.v
+	python3 scripts/reset_x_damage.py $(TOP_NETLIST) $(CHECKS)/reset_x_bad_top/itof_top.v apb_pready
+	! $(reset_x_run) $(CHECKS)/reset_x_bad_top itof_top $(SRAM_MODEL) $(LANE_NETLIST) $(CHECKS)/reset_x_bad_top/itof_top.v
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad

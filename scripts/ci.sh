@@ -58,8 +58,7 @@ step model-fit-error python3 model/fit_error.py
 step model-vectors sh -c 'python3 model/cases.py && python3 model/cases_second.py && git diff --exit-code --stat -- tests/cases'
 
 # FLOW AT FULL SIZE
-# The lane goes to its GDS. The top must place; its later stages are held to the
-# same checks unless signoff/pending lists them as open.
+# Both levels go to their GDS, with no router violation and no negative slack.
 step flow-lane make BUILD="$build" lane
 step routed-lane python3 scripts/check_routed.py --level fit_lane --reports "$build/fit_lane/reports"
 step routed-check-bad scripts/check_routed_bad.sh
@@ -68,12 +67,17 @@ step floorplan-check make BUILD="$build" check-floorplan
 step floorplan-check-bad make BUILD="$build" check-floorplan-bad
 signoff_step lane-early signoff/fit_lane.toml --early "$build/fit_lane/results/place.def" --out "$build/ci/lane-early"
 signoff_step top-early signoff/itof_top.toml --early "$build/itof_top/results/place.def" --out "$build/ci/top-early"
-if listed flow_top_route; then
-    open_step flow-top-route make BUILD="$build" top
-else
-    step flow-top-route make BUILD="$build" top
-    step routed-top python3 scripts/check_routed.py --level itof_top --reports "$build/itof_top/reports"
-fi
+step flow-top make BUILD="$build" top
+step routed-top python3 scripts/check_routed.py --level itof_top --reports "$build/itof_top/reports"
+
+# NETLISTS
+step equiv-lane make BUILD="$build" equiv-lane
+step equiv-top make BUILD="$build" equiv-top
+step equiv-bad make BUILD="$build" equiv-bad
+step scan-shift make BUILD="$build" scan-shift
+step scan-shift-bad make BUILD="$build" scan-shift-bad
+step reset-x make BUILD="$build" reset-x
+step reset-x-bad make BUILD="$build" reset-x-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

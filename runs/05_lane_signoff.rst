@@ -37,3 +37,21 @@ of 20 in control logic, within the bars.
 
 Not checked by this run: the density rules (not asked for), and anything
 across the boundary to the top, which the flat timing script covers.
+
+Second whole run, with ``--record``, on the same build after commit bd399ea:
+
+::
+
+  PASS  structure    7 of 7 items passed, 22 s
+  PASS  slack        42 of 42 items passed, 222 s
+  PASS  power        3 of 3 items passed, 402 s
+  PASS  ir           2 of 2 items passed, 421 s
+  PASS  lvs          9 of 9 items passed, 427 s
+  PASS  drc          3 of 3 items passed, 574 s
+  PASS  gatesim      20 of 20 items passed, 623 s
+  PASS  mutants      2 of 2 items passed, 721 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fit_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The lane is signed off at its own level. Its figures stand in
+``runs/signoff.csv``.

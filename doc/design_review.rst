@@ -29,7 +29,7 @@ covers it. Testbench runs are named by their plusarg (``+test=NAME``).
        reciprocals follow from the phase alone. The outline range is 3,300 x
        2,060 to 3,340 x 2,090 um and a lane's cell area is held under
        384,000 um2.
-     - First synthesis record of the lane in ``runs/`` (cells and area against
+     - Run records 01 and 02 of the lane (cells and area against
        22,000 cells and 384,000 um2). Every testbench run compares results bit
        for bit with the reference model, and ``model/fit_error.py`` shows
        convergence in four iterations.
@@ -98,7 +98,9 @@ covers it. Testbench runs are named by their plusarg (``+test=NAME``).
        and wipes the chains in mid-shift.
      - ``test_mode`` passes each reset port straight past its synchronizer,
        and has no other role.
-     - Scan shift simulation through every chain.
+     - Scan shift simulation through every chain (``make scan-shift``), with
+       a reset pulse during shift, and its damaged run with ``test_mode``
+       low, which fails (``make scan-shift-bad``).
    * - R8
      - moderate
      - At E = 1 the last lookup is at cycle 8 and the first solve ended at
@@ -108,7 +110,7 @@ covers it. Testbench runs are named by their plusarg (``+test=NAME``).
      - E is 2, or 4 if synthesis calls for it, and the RTL rejects values
        other than 1, 2 and 4. The column-sum formulation writes the phase
        back at the end of cycle 14 at E = 2 (18 at E = 1), inside the bound.
-     - First synthesis record in ``runs/`` (E and the reason).
+     - Run record 01 (E and the reason).
        ``+test=workload`` cycles per pixel.
    * - R9
      - minor
@@ -137,7 +139,8 @@ covers it. Testbench runs are named by their plusarg (``+test=NAME``).
        the north edge, so a read address register in the dispatcher band is
        400 to 1,000 um from its pins.
      - Each macro's read address register is placed in the gap east of it.
-     - Placed timing record in ``runs/``, memory address paths.
+     - Run records 04 and 06 (top placed and routed timing, SRAM address
+       paths within the slack figures).
    * - R12
      - minor
      - At the slow corner a stage leaves about 8.2 ns for logic after
@@ -146,8 +149,8 @@ covers it. Testbench runs are named by their plusarg (``+test=NAME``).
        rows of about 6 ns.
      - The loop schedule is derived at six levels and keeps seven spare
        cycles. The table read and the normalizer are the first rows to split.
-     - Placed timing record in ``runs/`` at the slow corner, worst paths
-       read and recorded.
+     - Run records 03 and 04 (placed timing at the slow corner; the two
+       26-level paths found at routing were split).
 
 The review also worked through the following and found them sound: the outline
 (6.80 mm2, 1.602:1) and the pin counts on every edge, the double buffer (640

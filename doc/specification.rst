@@ -713,3 +713,12 @@ Known limits
   are drawn up for E = 2. At E = 4 the two staging entries, each busy for
   about 20 cycles, limit a lane to one job in about 10 cycles instead of 8, so
   E = 4 would need a third staging entry.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 578dd34, the last change to ``rtl/``. At that
+point the testbench passes every run bit-exact with the model, both levels
+reach the mutant and coverage bars, and the lane gives SIGNOFF PASS. A later
+change to ``rtl/`` needs its reason from a report, a review finding or a
+failing test, named in its commit message and its run record.

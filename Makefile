@@ -365,3 +365,74 @@ reset-x-bad: $(LANE_NETLIST) $(TOP_NETLIST) $(SRAM_MODEL)
 	! $(reset_x_run) $(CHECKS)/reset_x_bad_top itof_top $(SRAM_MODEL) $(LANE_NETLIST) $(CHECKS)/reset_x_bad_top/itof_top.v
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+
+# FLAT TIMING
+# Both levels are timed flat, with the lane's routed netlist and parasitics in
+# each of its four instances, every mode and corner in a session of its own.
+# Until the top is extracted, its wires are estimated from a global route of its
+# newest checkpoint. Run with -k to see every session when one fails.
+FLAT = $(BUILD)/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+flat_sdc_func = constraints/itof_top_func.sdc
+flat_sdc_shift = constraints/itof_top_shift.sdc
+flat_libs_ss_100C_1v60 = $(SLOW_LIB) $(SRAM_LIB)
+flat_libs_ff_n40C_1v95 = $(FAST_LIB) $(SRAM_LIB)
+
+FLAT_LANE_SPEF ?= $(LANE)/results/final.spef
+FLAT_LANE_SOURCE ?= the lane flow's own extraction, one set for both corners, not the sign-off extraction
+TOP_CHECKPOINT = $(or $(lastword $(foreach stage,place cts global_route route,\
+                     $(if $(wildcard $(TOP)/results/$(stage).odb),$(stage)))),place)
+ifneq ($(wildcard $(TOP)/results/final.spef),)
+FLAT_TOP_NETLIST = $(TOP)/results/final.v
+FLAT_TOP_SPEF = $(TOP)/results/final.spef
+FLAT_TOP_SOURCE = the top flow's own extraction
+else
+FLAT_TOP_NETLIST = $(FLAT)/itof_top.v
+FLAT_TOP_SPEF = $(FLAT)/itof_top.spef
+FLAT_TOP_SOURCE = estimated from a global route of its $(TOP_CHECKPOINT) checkpoint, since it is not yet extracted
+$(FLAT_TOP_SPEF): $(TOP)/results/$(TOP_CHECKPOINT).odb scripts/flat_timing_parasitics.tcl
+	@mkdir -p $(FLAT)
+	env $(top_env) REPORTS_DIR=$(FLAT) LOG_DIR=$(FLAT) FLAT_CHECKPOINT=$(TOP_CHECKPOINT) \
+	    FLAT_TOP_SPEF=$@ FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) $(PNR) scripts/flat_timing_parasitics.tcl \
+	    > $(FLAT)/parasitics.log 2>&1 || (tail -20 $(FLAT)/parasitics.log; exit 1)
+$(FLAT_TOP_NETLIST): $(FLAT_TOP_SPEF)
+endif
+
+FLAT_INPUTS = $(FLAT_TOP_SPEF) $(FLAT_TOP_NETLIST) $(LANE)/results/final.odb $(SRAM_LIB) \
+              $(wildcard scripts/flat_timing*.tcl)
+flat_env = LANE_NETLIST=$(LANE)/results/final.v LANE_SPEF=$(FLAT_LANE_SPEF) LANE_SPEF_SOURCE="$(FLAT_LANE_SOURCE)" \
+           TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SPEF_SOURCE="$(FLAT_TOP_SOURCE)"
+flat_session = env $(flat_env) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
+               FLAT_LIBS="$(flat_libs_$(2))" FLAT_REPORT=$(FLAT)/$(1)_$(2)$(4).rpt $(3) \
+               sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2)$(4).log 2>&1
+
+define flat_target
+flat-$(1)-$(2): $(FLAT_INPUTS)
+	@mkdir -p $(FLAT)
+	$(call flat_session,$(1),$(2)); status=$$$$?; grep '^flat ' $(FLAT)/$(1)_$(2).log; exit $$$$status
+.PHONY: flat-$(1)-$(2)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_target,$(mode),$(corner)))))
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
+
+# The flat timing must fail on a lane SPEF that is cut short.
+flat-timing-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT)
+	head -c 20000000 $(LANE)/results/final.spef > $(FLAT)/lane_cut.spef
+	if $(call flat_session,func,ss_100C_1v60,LANE_SPEF=$(FLAT)/lane_cut.spef,_bad); then \
+	    echo "flat timing passed on a cut SPEF"; exit 1; \
+	fi
+	grep '^flat .*FAIL, design not loaded' $(FLAT)/func_ss_100C_1v60_bad.log
+
+# BUDGET TABLE
+# Each lane port group's budget against its flat figure in all four instances,
+# in function mode at the slow corner.
+budget-table: $(FLAT_INPUTS) scripts/budget_table.tcl $(LANE_SDC)
+	@mkdir -p $(FLAT)
+	env $(flat_env) SIGNOFF_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_SDC=$(flat_sdc_func) \
+	    FLAT_LIBS="$(flat_libs_ss_100C_1v60)" LANE_SDC=$(LANE_SDC) BUDGET_TABLE=$(FLAT)/budget_table.rst \
+	    sta -no_splash -exit scripts/budget_table.tcl > $(FLAT)/budget_table.log 2>&1; \
+	    status=$$?; grep -v '^Warning' $(FLAT)/budget_table.log; exit $$status
+
+.PHONY: flat-timing flat-timing-bad budget-table

@@ -18,13 +18,14 @@ proc box_center {box} {
 }
 
 # Places a trunk buffer at a point given in microns, fed from the input net,
-# and returns the net that it drives.
+# and returns the net that it drives. The net takes a name of its own, since a
+# netlist reader refuses a net and an instance of one name.
 proc trunk_buffer {name x y input} {
     set inst [odb::dbInst_create $::block $::trunk_master $name]
     $inst setLocation [expr {round($x * $::dbu) - [$::trunk_master getWidth] / 2}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     lappend ::trunk_cells $inst
@@ -97,6 +98,7 @@ utl::report [format "dispatcher band %.2f to %.2f um, trunk at %.2f um" $lane_to
 lassign [box_center [[$block findBTerm clk] getBBox]] pin_x pin_y
 set root_x [expr {$pin_x + 12.0}]
 set net [trunk_buffer clk_trunk_root $root_x $pin_y $clock_net]
+set feeds [list root $root_x $net]
 
 set lane_xs [lmap entry $lane_pins { lindex $entry 0 }]
 set center_x [expr {([lindex $lane_xs 0] + [lindex $lane_xs end]) / 2.0}]
@@ -104,9 +106,10 @@ set segments [expr {int(ceil(($center_x - $root_x) / 900.0))}]
 for {set index 1} {$index < $segments} {incr index} {
     set x [expr {$root_x + $index * ($center_x - $root_x) / $segments}]
     set net [trunk_buffer clk_trunk_$index $x $trunk_y $net]
+    lappend feeds trunk$index $x $net
 }
 set center_net [trunk_buffer clk_trunk_center $center_x $trunk_y $net]
-set feeds [list center $center_x $center_net]
+lappend feeds center $center_x $center_net
 
 set half [expr {[llength $lane_pins] / 2}]
 set branches [list west [lrange $lane_pins 0 [expr {$half - 1}]] east [lrange $lane_pins $half end]]
@@ -125,20 +128,27 @@ foreach {side pins} $branches {
 }
 
 # TAPS OF THE TOP LOGIC
-# Each tap stands beside the centre or branch buffer nearest its sinks, which
-# keeps long stubs off the trunk, and its own tree spans the way to them. The
-# taps of the logic south of the lanes stand among their sinks instead, since
-# the router's estimate of a tree across the row of lanes ran 0.6 ns late.
+# Each tap stands beside the trunk buffer nearest its sinks, and its own tree
+# spans the way to them. Where several stand about as near, the one closest
+# to the root feeds the tap. A branch buffer is reached over a detour of up
+# to 800 um, and top taps hung from it set the latest arrival, to which the
+# lanes were then delayed by 0.7 ns.
+# The taps of the logic south of the lanes stand among their sinks, since the
+# router's estimate of a tree across the row of lanes ran 0.6 ns late. They
+# share a feed at the centre, so that their wires cross the row in the middle
+# channel. The west channel is full of the collector's logic, and global
+# routing overflowed there. Hung from the west branch, they and the two lanes
+# on it read 0.35 ns late after routing.
 # Registers more than 800 um from the median of their band get a tap of their
 # own, so that a few of them do not stretch a tree across the die.
 proc nearest_feed {x} {
-    set nearest {}
-    foreach {name feed_x feed_net} $::feeds {
-        if {[llength $nearest] == 0 || abs($feed_x - $x) < [lindex $nearest 0]} {
-            set nearest [list [expr {abs($feed_x - $x)}] $name $feed_x $feed_net]
+    set distances [lmap {name feed_x feed_net} $::feeds { expr {abs($feed_x - $x)} }]
+    set limit [expr {[tcl::mathfunc::min {*}$distances] + 150.0}]
+    foreach {name feed_x feed_net} $::feeds distance $distances {
+        if {$distance <= $limit} {
+            return [list $name $feed_x $feed_net]
         }
     }
-    lrange $nearest 1 end
 }
 
 foreach group [array names tap_sinks] {
@@ -157,6 +167,16 @@ foreach group [array names tap_sinks] {
     set tap_sinks($group) $near
 }
 
+# The top's taps hang from a buffer of their own beside each trunk buffer, so
+# that their load does not slow the trunk on its way to the lanes.
+set feed_buffers [dict create]
+proc feed_net {name x net} {
+    if {![dict exists $::feed_buffers $name]} {
+        dict set ::feed_buffers $name [trunk_buffer clk_feed_$name $x [expr {$::trunk_y - 24.0}] $net]
+    }
+    dict get $::feed_buffers $name
+}
+
 set tree_nets {}
 set offset 0
 foreach group [lsort -dictionary [array names tap_sinks]] {
@@ -170,6 +190,10 @@ foreach group [lsort -dictionary [array names tap_sinks]] {
     set sink_x [expr {$sum_x / [llength $tap_sinks($group)]}]
     set sink_y [expr {$sum_y / [llength $tap_sinks($group)]}]
     lassign [nearest_feed $sink_x] name feed_x feed_net
+    if {$sink_y < $lane_top} {
+        lassign [list south $center_x $center_net] name feed_x feed_net
+    }
+    set feed_net [feed_net $name $feed_x $feed_net]
     set tap_y [expr {$trunk_y + ($offset % 2 ? -12.0 : 12.0)}]
     set tap_x [expr {$feed_x + 8.0 * ($offset / 2 % 6 - 2.5)}]
     if {$sink_y < $lane_top} {
@@ -219,6 +243,15 @@ foreach cell $trunk_cells {
 }
 set lane_view [lsearch -inline $::env(ADDITIONAL_LIBS) *fit_lane*]
 balance_taps $taps $lane_view placement
+
+# The delay buffers and their nets come out under one name each, which a
+# netlist reader refuses, so the nets are renamed.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match clk_delay* $name] && [$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
 
 # PORT BUDGETS
 set clock_tree_built 1

@@ -272,7 +272,7 @@ export EQUIV_CONSTANTS EQUIV_REMOVED_PORTS
 lane_equiv_env = $(lane_env) RTL_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(LANE_PARAMETERS)" \
                  EQUIV_LIBS=$(SLOW_LIB) EQUIV_CLOCKS=clk
 top_equiv_env = $(top_env) RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=fit_lane SYNTH_PARAMETERS= \
-                EQUIV_LIBS="$(SLOW_LIB) $(SRAM_LIB)" EQUIV_CLOCKS="clk pclk"
+                EQUIV_LIBS="$(SLOW_LIB) $(abspath $(SRAM_LIB))" EQUIV_CLOCKS="clk pclk"
 
 # The top's last stage is the latest checkpoint that is newer than the one
 # before it, since older ones are left from an earlier run. Only the finish

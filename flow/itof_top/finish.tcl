@@ -20,3 +20,24 @@ report_stage final
 report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_electrical.rpt
 report_design_area
+
+# PORT BUFFERS
+# Every port that switches must meet buffers alone (antenna diodes aside), and
+# clk and pclk their root buffers.
+set report [open $::env(REPORTS_DIR)/final_ports.rpt w]
+set bare {}
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach pin [$net getITerms] {
+        set master [[$pin getInst] getMaster]
+        if {[string match *__diode_* [$master getName]]} continue
+        set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+        if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            puts $report "[$port getName] [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            lappend bare [$port getName]
+        }
+    }
+}
+close $report
+utl::report "ports meeting a cell other than a buffer: [llength [lsort -unique $bare]]"

@@ -2,6 +2,12 @@ set checkpoint stitch
 source $::env(FLOW_DIR)/common/load.tcl
 run_hook place
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside its pin, so that no
+# register or gate meets the outside directly. The clock ports have their
+# root buffers from the clock tree.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -21,12 +21,18 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_antennas -report_file $::env(REPORTS_DIR)/route_antenna_global.rpt
 
 # TIMING AT GLOBAL ROUTE
+# Sign-off's extraction read long scan nets up to 15% slower than the router's
+# estimate, so slew and load are repaired with a 20% margin first. Setup repair
+# then keeps every buffer, the ports' too. Hold is repaired last, to 0.15 ns at
+# both corners, which covers the gap between the estimate and the extracted
+# clock tree.
+global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.1
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route

@@ -436,3 +436,14 @@ budget-table: $(FLAT_INPUTS) scripts/budget_table.tcl $(LANE_SDC)
 	    status=$$?; grep -v '^Warning' $(FLAT)/budget_table.log; exit $$status
 
 .PHONY: flat-timing flat-timing-bad budget-table
+
+# SIGN-OFF
+# Every level from the sources to its GDS, the sign-off command on each, and
+# the project's own checks. The lane goes first, since the top's run needs the
+# lane's own pass on the same GDS.
+.PHONY: signoff
+signoff: lane top
+	signoff run signoff/fit_lane.toml
+	signoff run signoff/itof_top.toml
+	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan
+	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table

@@ -51,3 +51,22 @@ cured it and the ``clk`` port skew (setup +0.244 ns, flat spread 0.544 ns),
 but moved the ``pclk`` port skew to 0.621 ns against 0.6 and left three antenna
 buffer slews over 1.5 ns, so it did not land. Both clock items stay open in
 signoff/pending.
+
+The same run's decks and the levels check:
+
+::
+
+  FAIL  drc          3 of 5 items passed, 1093 s
+          fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um' at (928.17, 972.14) in itof_top, (928.17, 972.32) in itof_top
+          fail rule/m4.7: 1 of 'm4.7 : min. m4 holes area : 0.2um²' at (345.78, 951.41) in itof_top
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail fit_lane: no run of its own has judged this GDS; see 'signoff help levels'
+  figures: synth_cells=4733 die_area_um2=6.9806e+06 cell_area_um2=1.3103e+05 wire_length_um=2.164e+06
+           power_mw=98.681 period_ns=10 setup_slack_ns=0.23406 hold_slack_ns=0.11009
+  SIGNOFF FAIL itof_top (not signed off): 26 passed; failed: drc, lvs, clocks, levels
+
+Run once more after the lane's pass, ``--only levels`` passes. The three DRC
+markers lie in the dispatcher band and are open: they have not been traced to
+a cell or a shape yet. Static IR drop passed within the top's 2.0% share with
+the 152 feed points a net at the ends of the met5 straps and 5 mW a SRAM; the
+workload's power is 98.7 mW.

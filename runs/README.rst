@@ -16,6 +16,11 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 04   0ac3196  itof_top  placement     -0.62    -2.71    +0.19    \-        \-     90,257       scan
 04   2787063  itof_top  placement     +1.00    0        +0.17    \-        \-     90,257       fixed
 04   2787063  itof_top  global route  -0.891   -158.1   +0.101   138       \-     \-           open
+05   c4981fb  fit_lane  sign-off      +0.263   0        +0.055   0         0      407,870      PASS
+06   4c94ead  itof_top  route         +0.197   0        +0.104   0         0      131,030      routed
+06   4c94ead  itof_top  sign-off      +0.234   0        +0.110   0         3      131,030      clocks
+07   66fa58c  both      flat, ss      -0.063   -0.063   +0.425   \-        \-     \-           flat
+07   \-       fit_lane  rebudget      -1.921   -21.44   +0.151   \-        \-     \-           undone
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -25,3 +30,6 @@ The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
 - 02_lane_area.rst
 - 03_lane_layout.rst
 - 04_top_placement.rst
+- 05_lane_signoff.rst
+- 06_top_signoff.rst
+- 07_flat_timing_and_budgets.rst (with budget_table.rst)

@@ -17,8 +17,8 @@ The placed top is in `runs/images/itof_top_placed.png`.
 
 `fit_lane` is signed off: a whole `signoff run signoff/fit_lane.toml` gives
 SIGNOFF PASS (runs/05), with its figures in `runs/signoff.csv`. `itof_top` is
-not signed off: its whole run fails only on the clock items listed in
-`signoff/pending` (runs/06). Flat timing across both levels is clean but for
+not signed off: its whole run fails on two clock items and three DRC markers,
+all listed in `signoff/pending` (runs/06). Flat timing across both levels is clean but for
 one path 63 ps short at the slow corner, and the port budgets are not yet
 covered (runs/07). The RTL is frozen at commit 578dd34.
 
@@ -57,6 +57,8 @@ Closed:
   flat timing and the budget table, each with its bad-input test.
 
 Open (rows in `signoff/pending`):
+- Top DRC: two mcon length markers (ct.1_b) and one met4 hole marker (m4.7)
+  in the dispatcher band, not yet traced (runs/06).
 - Top clocks: port skew on `clk` 6 ps over 0.5 ns at four collector
   registers, and clock slew of 354 ps at the typical corner on 13 collector
   clock pins (runs/06).

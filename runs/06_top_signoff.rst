@@ -70,3 +70,12 @@ markers lie in the dispatcher band and are open: they have not been traced to
 a cell or a shape yet. Static IR drop passed within the top's 2.0% share with
 the 152 feed points a net at the ends of the met5 straps and 5 mW a SRAM; the
 workload's power is 98.7 mW.
+
+``--only lvs`` after the lane's pass, on the same GDS:
+
+::
+
+  PASS  lvs          11 of 11 items passed, 362 s
+          note: black boxes, not checked inside: fit_lane (passed in build/signoff/fit_lane/report.json)
+
+So the top's open items are the two clock items and the three DRC markers.

@@ -34,7 +34,8 @@ module itof_tb;
   real clk_period = 10.0;
   real clk_drive;
   real reset_min_ns;
-  string test_name = "workload";
+  string test_list = "workload";    // one name, or several separated by commas
+  string test_name;
   int unsigned seed = 1;
   int error_limit = 20;
 
@@ -43,7 +44,8 @@ module itof_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
+    test_name = test_list;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
     clk_drive = clk_period * 0.15;
@@ -116,18 +118,24 @@ module itof_tb;
   );
 
   // VECTORS
-  // Two sets, each a template and its pixels. The drivers and checks use the active set.
+  // Each set is a template and its pixels. The drivers and checks use the active set.
+  // Sets 2 to 5 are the template steps: the pixels of each step with the table before it, then after it.
+  localparam int SETS = 6;
+  localparam int STEP_PIXELS = 48;
+
   logic [191:0] pixel_vectors [0:MAX_VECTORS-1];   // {samples, cal, res_phase, res_amplitude}
   logic [31:0]  template_words [0:63];             // {slope, value}
   int           vector_count;
 
-  logic [191:0] set_pixels [0:1][0:MAX_VECTORS-1];
-  logic [31:0]  set_template [0:1][0:63];
-  int           set_count [0:1];
+  logic [191:0] set_pixels [0:SETS-1][0:MAX_VECTORS-1];
+  logic [31:0]  set_template [0:SETS-1][0:63];
+  int           set_count [0:SETS-1];
+  logic [39:0]  template_steps [0:1];              // {entry, word}
 
   initial begin
     logic [191:0] pixels [0:MAX_VECTORS-1];
     logic [31:0]  words [0:63];
+    int           step_total;
 
     for (int set = 0; set < 2; set++) begin
       for (int n = 0; n < MAX_VECTORS; n++)
@@ -148,6 +156,27 @@ module itof_tb;
         set_count[set]++;
       set_pixels[set] = pixels;
       set_template[set] = words;
+    end
+
+    // Template steps, each rewriting one entry of the first template
+    for (int n = 0; n < MAX_VECTORS; n++)
+      pixels[n] = '1;
+    template_steps[0] = 'x;
+    template_steps[1] = 'x;
+    $readmemh("tests/cases/commit_steps.hex", template_steps);
+    $readmemh("tests/cases/commit_pixels.hex", pixels);
+    step_total = 0;
+    while (step_total < MAX_VECTORS && pixels[step_total] !== '1)
+      step_total++;
+    for (int set = 2; set < SETS; set++) begin
+      set_count[set] = step_total == 4 * STEP_PIXELS ? STEP_PIXELS : 0;
+      for (int n = 0; n < STEP_PIXELS; n++)
+        set_pixels[set][n] = pixels[(set - 2) * STEP_PIXELS + n];
+      set_template[set] = set_template[0];
+      if (set >= 3)
+        set_template[set][template_steps[0][37:32]] = template_steps[0][31:0];
+      if (set >= 5)
+        set_template[set][template_steps[1][37:32]] = template_steps[1][31:0];
     end
     use_vectors(0);
   end
@@ -266,7 +295,12 @@ module itof_tb;
   int          wrong_results = 0;
 
   // CALIBRATION DRIVER
-  int cal_idle = 0;
+  int     cal_idle = 0;
+  int     cal_pause_after = -1;     // one extra pause of cal_pause_length cycles after this many words
+  int     cal_pause_length = 0;
+  longint cal_first_cycle = 0;
+  real    cal_first_ns = 0.0;
+  real    first_transfer_ns = 0.0;  // first word of the plan on either stream
 
   always @(posedge clk) begin
     if (cal_ready === 1'b1 && !cal_ready_before)
@@ -278,8 +312,16 @@ module itof_tb;
         report_error($sformatf("calibration word %0d accepted while the intake is closed", cal_sent));
       if ($realtime > intake_stop_ns + 3.0 * clk_period)
         report_error($sformatf("calibration word %0d taken after the intake stop", cal_sent));
+      if (cal_sent == 0) begin
+        cal_first_cycle = clk_cycles;
+        cal_first_ns = $realtime;
+        if (samples_sent == 0)
+          first_transfer_ns = $realtime;
+      end
       cal_sent++;
       cal_idle = draw_below(cal_random, cal_gap_limit + 1);
+      if (cal_sent == cal_pause_after)
+        cal_idle = cal_pause_length;
     end
 
     #(clk_drive);
@@ -295,7 +337,16 @@ module itof_tb;
   end
 
   // SAMPLE DRIVER
-  int sample_idle = 0;
+  // In burst mode the samples go out in bursts of burst_lengths, each after burst_gaps cycles without an offer.
+  int          sample_idle = 0;
+  bit          burst_mode = 1'b0;
+  int          burst_left = 0;
+  bit          burst_first = 1'b0;
+  int          burst_lengths [$];
+  int          burst_gaps [$];
+  int          bursts_started = 0;
+  int          bursts_from_idle = 0;
+  logic [23:0] burst_offsets = '0;   // loop position of each burst's first sample
 
   always @(posedge clk) begin
     if (sample_valid && sample_ready) begin
@@ -303,24 +354,44 @@ module itof_tb;
         report_error($sformatf("sample word %0d accepted while the intake is closed", samples_sent));
       if ($realtime > intake_stop_ns + 3.0 * clk_period)
         report_error($sformatf("sample word %0d taken after the intake stop", samples_sent));
+      if (cal_sent == 0 && samples_sent == 0)
+        first_transfer_ns = $realtime;
+      if (burst_mode && burst_first) begin
+        burst_first = 1'b0;
+        bursts_started++;
+        burst_offsets[clk_cycles % 24] = 1'b1;
+        if (expected_words.size() == 0)
+          bursts_from_idle++;
+      end
       expected_words.push_back(expected_word(vector_of(samples_sent), samples_sent));
       expected_positions.push_back(samples_sent / active_row_length * 1024 + samples_sent % active_row_length);
       expected_vectors.push_back(vector_of(samples_sent));
       samples_sent++;
       sample_idle = draw_below(sample_random, sample_gap_limit + 1);
+      if (burst_mode && burst_left > 0) begin
+        burst_left--;
+        if (burst_left == 0 && burst_lengths.size() != 0)
+          next_burst();
+      end
     end
 
     #(clk_drive);
     if (sample_idle > 0) begin
       sample_idle--;
       sample_valid = 1'b0;
-    end else if (samples_sent < plan_pixels) begin
+    end else if (samples_sent < plan_pixels && (!burst_mode || burst_left > 0)) begin
       sample_valid = 1'b1;
       sample_data = pixel_vectors[vector_of(samples_sent)][191:96];
     end else begin
       sample_valid = 1'b0;
     end
   end
+
+  function automatic void next_burst();
+    burst_left = burst_lengths.pop_front();
+    sample_idle = burst_gaps.pop_front();
+    burst_first = 1'b1;
+  endfunction
 
   // RESULT CHECKER
   bit          result_held = 1'b0;
@@ -1377,6 +1448,379 @@ module itof_tb;
     short_check(6);
   endtask
 
+  // Bursts at full rate after pauses of many lengths, each round from an empty engine.
+  task automatic test_burst();
+    int lengths [10] = '{1, 2, 3, 4, 5, 6, 7, 8, 11, 16};
+    int pauses [9] = '{0, 1, 2, 3, 5, 8, 13, 40, 200};
+    int row_length;
+    int total;
+    int offsets;
+
+    bring_up(2.0 * reset_min_ns);
+    set_traffic(0, 0, 100);
+    row_length = 37;
+
+    // A round starts after 300 idle cycles and one cycle later in the 24-cycle loop than the round before.
+    burst_lengths.delete();
+    burst_gaps.delete();
+    total = 0;
+    for (int round = 0; round < 24; round++) begin
+      for (int n = 0; n < 10; n++) begin
+        burst_gaps.push_back(n == 0 ? 300 + round : pauses[(n - 1 + round) % 9]);
+        burst_lengths.push_back(lengths[(3 * n + round) % 10]);
+        total += burst_lengths[$];
+      end
+    end
+
+    // Whole rows only, because the samples of a row wait for its complete calibration
+    if (total % row_length != 0) begin
+      burst_gaps.push_back(0);
+      burst_lengths.push_back(row_length - total % row_length);
+      total += burst_lengths[$];
+    end
+
+    configure(row_length, 3, 16'h5E1D, 16'hA2E3);
+    start_plan(total);
+    burst_mode = 1'b1;
+    bursts_started = 0;
+    bursts_from_idle = 0;
+    burst_offsets = '0;
+    next_burst();
+    enable_engine();
+    wait_results();
+    burst_mode = 1'b0;
+    disable_engine();
+    check_counters(total, total / row_length / 3);
+
+    offsets = $countones(burst_offsets);
+    note($sformatf("%0d pixels in %0d bursts, %0d of them from an empty engine, first samples at %0d of 24 loop cycles",
+                   total, bursts_started, bursts_from_idle, offsets));
+    if (bursts_from_idle < 24 || offsets < 24)
+      report_error("bursts did not start from an empty engine at every loop cycle");
+  endtask
+
+  // Fills the lanes with about 24 results while result_ready is held low.
+  task automatic drain_fill(input logic [15:0] scale0, input logic [15:0] scale1);
+    set_traffic(0, 0, 0);
+    configure(8, 2, scale0, scale1);
+    start_plan(8 * 8);
+    enable_engine();
+    wait_samples(24);
+  endtask
+
+  task automatic drain_release(input string what);
+    note($sformatf("%s: %0d results waiting, result_ready released", what, expected_words.size()));
+    ready_percent = 100;
+  endtask
+
+  // Results waiting across a disable, a presetn and a template write.
+  task automatic test_drain();
+    bit write_done;
+
+    bring_up(2.0 * reset_min_ns);
+
+    // Disable, new configuration and enable again at once
+    drain_fill(16'h9E37, 16'h79B9);
+    stop_intake();
+    wait_clk(6);
+    stop_plan();
+    configure(5, 3, 16'h1234, 16'hFEDC);
+    check_shadow();
+    reg_check(STATUS, 0, (1 << STATUS_ENABLED) | (1 << STATUS_IDLE));
+    start_plan(6 * 5);
+    enable_engine(1'b0);
+    wait_clk(200);
+    if (cal_sent != 0 || samples_sent != 0)
+      report_error("the new run took words while results of the old run waited");
+    drain_release("enable while draining");
+    wait_results();
+    disable_engine();
+    check_counters(6 * 5, 2);
+
+    // presetn alone: the lanes keep the template, but TPL_VALID reads 0, so it is committed again.
+    drain_fill(16'hC0FF, 16'h0EE5);
+    #(PCLK_PERIOD * 0.35);
+    pulse_resets(1'b0, 1'b1, reset_min_ns);
+    apb_start_now = 1'b1;
+    check_shadow();
+    reg_check(STATUS, 0, (1 << STATUS_ENABLED) | (1 << STATUS_IDLE) | (1 << STATUS_TPL_BUSY)
+                         | (1 << STATUS_TPL_VALID));
+    stop_plan();
+    configure(6, 2, 16'h2B3C, 16'hD4E5);
+    wait_status(1 << STATUS_CLK_IN_RESET, 0, "clk domain seen after presetn");
+    reg_write(CTRL, 32'h2);
+    reg_check(STATUS, 1 << STATUS_TPL_BUSY, (1 << STATUS_TPL_BUSY) | (1 << STATUS_TPL_VALID));
+    start_plan(4 * 6);
+    enable_engine(1'b0);
+    wait_clk(200);
+    if (cal_sent != 0 || samples_sent != 0)
+      report_error("the new run took words while results of the old run waited");
+    drain_release("presetn");
+    wait_status((1 << STATUS_TPL_BUSY) | (1 << STATUS_TPL_VALID), 1 << STATUS_TPL_VALID, "commit after the drain");
+    wait_results();
+    disable_engine();
+    check_counters(4 * 6, 2);
+
+    // A template write ten cycles after a disable is held until the old pixels have left, which use the old table.
+    use_vectors(2);
+    drain_fill(16'h7A7A, 16'h8585);
+    stop_intake();
+    wait_clk(10);
+    stop_plan();
+    use_vectors(3);
+    write_done = 1'b0;
+    fork
+      begin
+        write_template_entry(template_steps[0][37:32], template_steps[0][31:0]);
+        write_done = 1'b1;
+        if (expected_words.size() != 0)
+          report_error($sformatf("template write completed with %0d results of the run still waiting",
+                                 expected_words.size()));
+      end
+      begin
+        wait_clk(300);
+        if (write_done)
+          report_error("template write completed while results of the run waited");
+        drain_release("template write while draining");
+      end
+    join
+    wait_idle("drained after the template write");
+    commit_template();
+    set_traffic(0, 0, 100);
+    run_rows(16, 1, 3, 16'h7A7A, 16'h8585);
+  endtask
+
+  // Disables around the end of each of the first two rows' calibration, then a restart at a frame start.
+  // The calibration runs ahead at full rate, so row 1 ends with a word held at the input.
+  task automatic test_restart();
+    int row_length;
+    int offsets [$];
+    int samples_waiting;
+    int words_held;
+
+    bring_up(2.0 * reset_min_ns);
+    row_length = 24;
+    samples_waiting = 0;
+    words_held = 0;
+    for (int point = 0; point < 56; point++) begin
+      int row_end;
+      int pause;
+      bit at_once;
+      real stop_ns;
+      real end_ns;
+
+      // The stop moves in steps of one pclk cycle, two clk cycles, so a one-cycle pause in the
+      // calibration stream fills in the odd offsets. Each offset is run with both restarts.
+      row_end = point < 28 ? row_length - 1 : 2 * row_length - 1;
+      pause = point % 2;
+      at_once = point / 2 % 2;
+      set_traffic(0, 3, 100);
+      cal_pause_after = 2;
+      cal_pause_length = pause;
+      configure(row_length, 2, 16'h3000 + 16'(point), 16'hB000 - 16'(point));
+      start_plan(6 * row_length);
+      enable_engine();
+      while (cal_sent == 0 || clk_cycles < cal_first_cycle + row_end - 12 + point % 28 / 4 * 2)
+        @(posedge clk);
+      #(clk_drive);
+      stop_intake();
+
+      // Offset of the intake stop from the transfer of the row's last word, which the full-rate stream fixes
+      repeat (4) @(posedge clk);
+      stop_ns = $realtime;
+      end_ns = cal_first_ns + (row_end + pause) * clk_period;
+      offsets.push_back(int'((stop_ns - end_ns) / clk_period));
+      #(clk_drive);
+      if (sample_valid && cal_sent < (samples_sent / row_length + 1) * row_length)
+        samples_waiting++;
+      if (cal_valid && cal_sent >= (samples_sent / row_length + 2) * row_length)
+        words_held++;
+      cal_pause_after = -1;
+
+      // Enabled again at once, the run starts when the engine has drained.
+      if (at_once) begin
+        wait_clk(4);
+        stop_plan();
+        configure(row_length, 2, 16'h5000 + 16'(point), 16'h6000 + 16'(point));
+        start_plan(2 * row_length);
+        enable_engine(1'b0);
+      end else begin
+        wait_idle("idle after the disable");
+        configure(row_length, 2, 16'h5000 + 16'(point), 16'h6000 + 16'(point));
+        start_plan(2 * row_length);
+        enable_engine();
+      end
+      wait_results();
+      disable_engine();
+      check_counters(2 * row_length, 1);
+    end
+
+    for (int row = 0; row < 2; row++) begin
+      string list;
+      int covered;
+
+      list = "";
+      covered = 0;
+      for (int n = 28 * row; n < 28 * row + 28; n++)
+        list = {list, $sformatf(" %0d", offsets[n])};
+      for (int offset = -4; offset < 4; offset++) begin
+        bit seen;
+
+        seen = 1'b0;
+        for (int n = 28 * row; n < 28 * row + 28; n++)
+          seen |= offsets[n] == offset;
+        covered += seen;
+      end
+      note($sformatf("row %0d: intake stops at clk offsets%s from its last calibration word", row, list));
+      if (covered < 8)
+        report_error($sformatf("row %0d: only %0d of the offsets -4 to 3 reached", row, covered));
+    end
+    note($sformatf("%0d stops with a sample waiting for its calibration, %0d with a calibration word held",
+                   samples_waiting, words_held));
+  endtask
+
+  // COMMIT, then STATUS read back to back until TPL_BUSY falls.
+  task automatic watch_commit(input real commit_ns, output real busy_last_ns, output real free_ns);
+    logic [31:0] status;
+    int reads;
+
+    busy_last_ns = commit_ns;
+    reads = 0;
+    do begin
+      reg_read(STATUS, status);
+      reads++;
+      if (status[STATUS_TPL_BUSY]) begin
+        busy_last_ns = apb_end_ns;
+        if (status[STATUS_TPL_VALID])
+          report_error("TPL_VALID set during the commit pass");
+      end else if (reads == 1) begin
+        report_error("TPL_BUSY 0 in the first STATUS read after COMMIT");
+      end
+    end while (status[STATUS_TPL_BUSY] && reads < 4000);
+    free_ns = apb_end_ns;
+    if (!status[STATUS_TPL_VALID])
+      report_error("TPL_VALID 0 after the commit pass");
+    if (free_ns - commit_ns > 6200.0 * clk_period)
+      report_error($sformatf("TPL_BUSY for %0.0f clk cycles after COMMIT, at most 6,200",
+                             (free_ns - commit_ns) / clk_period));
+    note($sformatf("TPL_BUSY read 1 for %0.0f clk cycles after COMMIT, %0d reads",
+                   (busy_last_ns - commit_ns) / clk_period, reads));
+  endtask
+
+  // One entry rewritten and committed at a time. Each step's pixels run before and after it.
+  task automatic test_commit_one();
+    real commit_ns;
+    real busy_last_ns;
+    real free_ns;
+
+    bring_up(2.0 * reset_min_ns);
+    set_traffic(0, 0, 100);
+    use_vectors(2);
+    run_rows(16, 1, 3, 16'h6E6E, 16'h9191);
+
+    // Entry 10, with the run enabled during the pass
+    use_vectors(3);
+    configure(16, 1, 16'h6E6E, 16'h9191);
+    write_template_entry(template_steps[0][37:32], template_steps[0][31:0]);
+    reg_check(STATUS, 0, 1 << STATUS_TPL_VALID);
+    reg_write(CTRL, 32'h2);
+    commit_ns = apb_end_ns;
+    start_plan(3 * 16);
+    first_transfer_ns = 0.0;
+    enable_engine(1'b0);
+    watch_commit(commit_ns, busy_last_ns, free_ns);
+`ifdef LANE_PROBES
+    foreach (probe_busy_end_ns[n])
+      if (!(probe_busy_end_ns[n] > commit_ns && probe_busy_end_ns[n] < free_ns - PCLK_PERIOD))
+        report_error($sformatf("lane %0d ended its pass at %0.1f ns, COMMIT at %0.1f ns, TPL_BUSY read 0 at %0.1f ns",
+                               n, probe_busy_end_ns[n], commit_ns, free_ns));
+`endif
+
+    // The run may start while the handshake returns to idle, which TPL_BUSY shows up to three pclk
+    // cycles later. A run started in the pass would be thousands of cycles early.
+    wait_results();
+    if (first_transfer_ns < busy_last_ns - 4.0 * PCLK_PERIOD)
+      report_error($sformatf("run started %0.0f clk cycles before TPL_BUSY was last read 1",
+                             (busy_last_ns - first_transfer_ns) / clk_period));
+    note($sformatf("first stream word %0.0f clk cycles after COMMIT", (first_transfer_ns - commit_ns) / clk_period));
+`ifdef LANE_PROBES
+    foreach (probe_busy_end_ns[n])
+      if (first_transfer_ns <= probe_busy_end_ns[n])
+        report_error($sformatf("stream word at %0.1f ns, before lane %0d ended its pass at %0.1f ns",
+                               first_transfer_ns, n, probe_busy_end_ns[n]));
+`endif
+    disable_engine();
+    check_counters(3 * 16, 3);
+
+    // Entry 63, from the table with entry 10 rewritten
+    use_vectors(4);
+    run_rows(16, 1, 3, 16'h1D1D, 16'hE2E2);
+    use_vectors(5);
+    write_template_entry(template_steps[1][37:32], template_steps[1][31:0]);
+    reg_write(CTRL, 32'h2);
+    commit_ns = apb_end_ns;
+    watch_commit(commit_ns, busy_last_ns, free_ns);
+    run_rows(16, 1, 3, 16'h1D1D, 16'hE2E2);
+  endtask
+
+  // LANE PROBES
+  // The finish's calibration window and the order of indices inside each lane. Sign-off keeps the
+  // bench at the ports, so these are built only for directed runs with +define+LANE_PROBES.
+  int  probe_epoch = 0;
+  int  probe_errors [0:3];
+  real probe_busy_end_ns [0:3];
+
+`ifdef LANE_PROBES
+  `define LANE_PROBE(NAME, NUMBER, PATH) \
+    itof_tb_lane_probe #(.LANE(NUMBER)) NAME ( \
+      .clk         (clk), \
+      .armed       (checks_armed), \
+      .epoch       (probe_epoch), \
+      .rst_n       (PATH.rst_n), \
+      .job_valid   (PATH.job_valid), \
+      .job_ready   (PATH.job_ready), \
+      .job_pixel   (PATH.job_pixel), \
+      .job_cal     (PATH.job_cal), \
+      .take        (PATH.take), \
+      .fin_load    (PATH.u_finish.fin_load), \
+      .fin_cal     (PATH.u_finish.fin_cal), \
+      .fin_pixel   (PATH.u_finish.fin_pixel), \
+      .fin_valid   (PATH.u_finish.fin_valid), \
+      .out_valid   (PATH.u_finish.out_valid), \
+      .out_pixel   (PATH.u_finish.out_pixel), \
+      .res_valid   (PATH.res_valid), \
+      .res_ready   (PATH.res_ready), \
+      .res_pixel   (PATH.res_pixel), \
+      .tpl_commit  (PATH.tpl_commit), \
+      .tpl_busy    (PATH.tpl_busy), \
+      .errors      (probe_errors[NUMBER]), \
+      .busy_end_ns (probe_busy_end_ns[NUMBER]) \
+    );
+
+  `LANE_PROBE(u_probe0, 0, dut.u_lane0)
+  `LANE_PROBE(u_probe1, 1, dut.u_lane1)
+  `LANE_PROBE(u_probe2, 2, dut.u_lane2)
+  `LANE_PROBE(u_probe3, 3, dut.u_lane3)
+`else
+  initial begin
+    probe_errors = '{0, 0, 0, 0};
+    probe_busy_end_ns = '{0.0, 0.0, 0.0, 0.0};
+  end
+`endif
+
+  // Each probe prints its figures and starts again when the epoch moves.
+  task automatic report_lanes();
+    int total;
+
+    probe_epoch++;
+    wait_clk(2);
+    total = 0;
+    foreach (probe_errors[n])
+      total += probe_errors[n];
+    if (total > 0)
+      report_error($sformatf("%0d lane probe errors", total));
+  endtask
+
   // CONTROL
   real watchdog_ns;
 
@@ -1388,27 +1832,46 @@ module itof_tb;
     control_random = 32'h5A5A_1234 ^ (seed * 32'h27D4_EB2F);
     active_scale[0] = 0;
     active_scale[1] = 0;
-    if (set_count[0] == 0 || set_count[1] == 0 || $isunknown(set_template[0][63])
-        || $isunknown(set_template[1][63])) begin
-      $display("BENCH FAIL");
-      $error("vectors missing in tests/cases");
-      $finish;
-    end
+    for (int set = 0; set < SETS; set++)
+      if (set_count[set] == 0 || $isunknown(set_template[set][63]) || $isunknown(set_template[set][10])) begin
+        $display("BENCH FAIL");
+        $error("vectors missing in tests/cases");
+        $finish;
+      end
     note($sformatf("%0d pixel vectors, seed %0d, clk %0.2f ns", vector_count, seed, clk_period));
 
-    case (test_name)
-      "workload":      test_workload();
-      "backpressure":  test_backpressure();
-      "rows":          test_rows();
-      "disable":       test_disable();
-      "registers":     test_registers();
-      "preset":        test_preset();
-      "clkreset":      test_clkreset();
-      "reset_lengths": test_reset_lengths();
-      "reset_sweep":   test_reset_sweep();
-      "template2":     test_template2();
-      default:         report_error($sformatf("unknown test %s", test_name));
-    endcase
+    // Several tests can share one run, each from its own resets.
+    for (int start = 0; start <= test_list.len(); ) begin
+      int stop;
+
+      stop = start;
+      while (stop < test_list.len() && test_list[stop] != ",")
+        stop++;
+      test_name = test_list.substr(start, stop - 1);
+      start = stop + 1;
+
+      use_vectors(0);
+      set_traffic(0, 0, 100);
+      case (test_name)
+        "workload":      test_workload();
+        "backpressure":  test_backpressure();
+        "rows":          test_rows();
+        "disable":       test_disable();
+        "registers":     test_registers();
+        "preset":        test_preset();
+        "clkreset":      test_clkreset();
+        "reset_lengths": test_reset_lengths();
+        "reset_sweep":   test_reset_sweep();
+        "template2":     test_template2();
+        "burst":         test_burst();
+        "drain":         test_drain();
+        "restart":       test_restart();
+        "commit_one":    test_commit_one();
+        default:         report_error($sformatf("unknown test %s", test_name));
+      endcase
+      report_lanes();
+    end
+    test_name = test_list;
 
     wait_clk(20);
     if (expected_words.size() != 0)
@@ -1437,3 +1900,216 @@ module itof_tb;
   end
 
 endmodule
+
+`ifdef LANE_PROBES
+// Checks inside one lane: each pixel's calibration stays in the finish for as long as the finish reads it,
+// and the finish and the result port see the pixel indices in job order.
+module itof_tb_lane_probe #(
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        armed,
+  input  int          epoch,
+  input  logic        rst_n,
+  input  logic        job_valid,
+  input  logic        job_ready,
+  input  logic [9:0]  job_pixel,
+  input  logic [63:0] job_cal,
+  input  logic        take,
+  input  logic        fin_load,
+  input  logic [63:0] fin_cal,
+  input  logic [9:0]  fin_pixel,
+  input  logic        fin_valid,
+  input  logic        out_valid,
+  input  logic [9:0]  out_pixel,
+  input  logic        res_valid,
+  input  logic        res_ready,
+  input  logic [9:0]  res_pixel,
+  input  logic        tpl_commit,
+  input  logic        tpl_busy,
+  output int          errors,
+  output real         busy_end_ns
+);
+
+  localparam int NONE = 1 << 30;
+
+  longint      cycle = 0;
+  logic [73:0] to_finish [$];     // {pixel, cal} of every job, in job order
+  logic [9:0]  to_result [$];
+  logic [9:0]  finished [$];
+  bit          loaded = 1'b0;     // a calibration waits for its fin_valid
+  longint      load_cycle;
+  logic [9:0]  load_pixel;
+  longint      read_until = 0;    // the finish reads the last pixel's calibration up to this cycle
+  logic [9:0]  read_pixel;
+  longint      last_load = -1;
+  longint      last_valid = -1;
+  longint      last_take = -1;
+  bit          commit_before = 1'b0;
+  bit          busy_before = 1'b0;
+  longint      busy_start;
+
+  // Figures since the last epoch. The spacing counts are by cycles / 4, the last for 28 cycles and more.
+  int          loads = 0;
+  int          load_spacing = NONE;
+  int          valid_spacing = NONE;
+  int          take_spacing = NONE;
+  int          load_spacings [0:7];
+  int          take_spacings [0:7];
+  int          busy_cycles = 0;
+  int          passes = 0;
+
+  initial begin
+    errors = 0;
+    busy_end_ns = 0.0;
+    load_spacings = '{default: 0};
+    take_spacings = '{default: 0};
+  end
+
+  function automatic string spread(input int counts [0:7]);
+    string text;
+
+    text = "";
+    for (int n = 0; n < 8; n++)
+      if (counts[n] != 0)
+        text = {text, $sformatf(" %0d%s:%0d", 4 * n, n == 7 ? "+" : "", counts[n])};
+    return text;
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 10)
+      $display("ERROR %0.1f ns [lane %0d] %s", $realtime, LANE, message);
+  endfunction
+
+  always @(epoch) begin
+    if (loads > 0)
+      $display("%0.1f ns [lane %0d] %0d fin_loads, smallest spacing %0d cycles (fin_valid %0d, take %0d), %s%s, %s%s",
+               $realtime, LANE, loads, load_spacing, valid_spacing, take_spacing, "fin_load spacings",
+               spread(load_spacings), "take spacings", spread(take_spacings));
+    if (passes > 0)
+      $display("%0.1f ns [lane %0d] %0d commit passes, the last %0d cycles", $realtime, LANE, passes, busy_cycles);
+    loads = 0;
+    load_spacing = NONE;
+    valid_spacing = NONE;
+    take_spacing = NONE;
+    load_spacings = '{default: 0};
+    take_spacings = '{default: 0};
+    passes = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!armed || rst_n !== 1'b1) begin
+      to_finish.delete();
+      to_result.delete();
+      finished.delete();
+      loaded = 1'b0;
+      read_until = 0;
+      last_load = -1;
+      last_valid = -1;
+      last_take = -1;
+      commit_before = 1'b0;
+      busy_before = 1'b0;
+    end else begin
+
+      // Jobs in order
+      if (job_valid === 1'b1 && job_ready === 1'b1) begin
+        to_finish.push_back({job_pixel, job_cal});
+        to_result.push_back(job_pixel);
+      end
+      if (take === 1'b1) begin
+        if (last_take >= 0) begin
+          if (cycle - last_take < take_spacing)
+            take_spacing = int'(cycle - last_take);
+          take_spacings[cycle - last_take >= 28 ? 7 : (cycle - last_take) / 4]++;
+        end
+        last_take = cycle;
+      end
+
+      // Fourth update, one cycle after its calibration. The finish reads that calibration up to the next cycle.
+      if (fin_valid === 1'b1) begin
+        if (!loaded)
+          fail("fin_valid with no calibration loaded");
+        else if (load_cycle != cycle - 1)
+          fail($sformatf("calibration of pixel %0d loaded %0d cycles before its fin_valid, 1 expected", load_pixel,
+                         cycle - load_cycle));
+        loaded = 1'b0;
+        read_until = cycle + 1;
+        read_pixel = load_pixel;
+        finished.push_back(load_pixel);
+        if (last_valid >= 0 && cycle - last_valid < valid_spacing)
+          valid_spacing = int'(cycle - last_valid);
+        last_valid = cycle;
+      end
+
+      // A load replaces the registers at the end of its cycle.
+      if (fin_load === 1'b1) begin
+        if (loaded)
+          fail($sformatf("fin_load of pixel %0d while pixel %0d, loaded at cycle %0d, waits for its fin_valid",
+                         fin_pixel, load_pixel, load_cycle));
+        else if (cycle < read_until)
+          fail($sformatf("fin_load of pixel %0d replaces the calibration of pixel %0d, read up to %0d cycles later",
+                         fin_pixel, read_pixel, read_until - cycle));
+        if (to_finish.size() == 0) begin
+          fail($sformatf("fin_load of pixel %0d with no job outstanding", fin_pixel));
+        end else begin
+          logic [73:0] job;
+
+          job = to_finish.pop_front();
+          if ({fin_pixel, fin_cal} !== job)
+            fail($sformatf("finish loads pixel %0d cal %016h, job order gives pixel %0d cal %016h", fin_pixel, fin_cal,
+                           job[73:64], job[63:0]));
+        end
+        if (last_load >= 0) begin
+          if (cycle - last_load < load_spacing)
+            load_spacing = int'(cycle - last_load);
+          load_spacings[cycle - last_load >= 28 ? 7 : (cycle - last_load) / 4]++;
+        end
+        last_load = cycle;
+        loads++;
+        loaded = 1'b1;
+        load_cycle = cycle;
+        load_pixel = fin_pixel;
+      end
+
+      if (out_valid === 1'b1) begin
+        if (finished.size() == 0)
+          fail($sformatf("finish output of pixel %0d with no fin_valid", out_pixel));
+        else if (out_pixel !== finished[0])
+          fail($sformatf("finish output of pixel %0d, pixel %0d expected", out_pixel, finished[0]));
+        if (finished.size() != 0)
+          void'(finished.pop_front());
+      end
+
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        if (to_result.size() == 0)
+          fail($sformatf("result of pixel %0d with no job outstanding", res_pixel));
+        else if (res_pixel !== to_result[0])
+          fail($sformatf("result of pixel %0d, job order gives pixel %0d", res_pixel, to_result[0]));
+        if (to_result.size() != 0)
+          void'(to_result.pop_front());
+      end
+
+      // Commit pass: busy from the cycle after tpl_commit, and no job offered meanwhile
+      if (commit_before && tpl_busy !== 1'b1)
+        fail("tpl_busy low in the cycle after tpl_commit");
+      if (tpl_busy === 1'b1 && !busy_before) begin
+        if (!commit_before)
+          fail("tpl_busy rose with no tpl_commit");
+        busy_start = cycle;
+      end
+      if (tpl_busy !== 1'b1 && busy_before) begin
+        busy_cycles = int'(cycle - busy_start);
+        busy_end_ns = $realtime;
+        passes++;
+      end
+      if (tpl_busy === 1'b1 && job_valid === 1'b1)
+        fail("job offered during a commit pass");
+      commit_before = tpl_commit === 1'b1;
+      busy_before = tpl_busy === 1'b1;
+    end
+  end
+
+endmodule
+`endif

@@ -148,7 +148,9 @@ module itof_dispatch (
         end
     end
 
-    assign sample_pending = main_valid;
+    // A sample taken in the cycle that the run stops counts at once, so the engine
+    // never reports idle, or starts a new run, while it waits in the input register.
+    assign sample_pending = main_valid | sample_accept;
 
     // STREAM READIES
     // A sample is only taken when the buffer of its row is full, and a

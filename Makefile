@@ -366,6 +366,27 @@ reset-x-bad: $(LANE_NETLIST) $(TOP_NETLIST) $(SRAM_MODEL)
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
 
+# LANE PROBES
+# The testbench's checks inside the lanes (finish loads, job order, commit
+# pass) look inside the design, so sign-off's runs leave them out. The burst
+# and commit runs are made with them here, and the burst run once more on a
+# copy of the lane whose finish takes each pixel three cycles late, where they
+# must fire.
+PROBES = $(CHECKS)/lane_probes
+probe_run = SRAM_MODEL=$(SRAM_MODEL) SIM_RUN="$(call SIM_RTL,$(1)/files.f,itof_tb)" scripts/lane_probes.sh $(1)
+
+lane-probes: $(SRAM_MODEL)
+	$(call probe_run,$(PROBES)/burst) +test=burst,commit_one +seed=10
+	$(call probe_run,$(PROBES)/drain) +test=drain,restart +seed=11
+
+lane-probes-bad: $(SRAM_MODEL)
+	@mkdir -p $(PROBES)/late_finish
+	python3 scripts/finish_damage.py rtl/fit_lane.v $(PROBES)/late_finish/fit_lane.v
+	! LANE_RTL_OVERRIDE=$(PROBES)/late_finish/fit_lane.v $(call probe_run,$(PROBES)/late_finish) +test=burst +seed=10
+	grep -q 'replaces the calibration of pixel' $(PROBES)/late_finish/sim.log
+
+.PHONY: lane-probes lane-probes-bad
+
 # FLAT TIMING
 # Both levels are timed flat, with the lane's routed netlist and parasitics in
 # each of its four instances, every mode and corner in a session of its own.
@@ -416,7 +437,8 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_target,$(mode),$(corner)))))
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner)))
 
-# The flat timing must fail on a lane SPEF that is cut short.
+# The flat timing must fail on a lane SPEF that is cut short, and on stream
+# budgets that count from the clk pin instead of the tree.
 flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)
 	head -c 20000000 $(LANE)/results/final.spef > $(FLAT)/lane_cut.spef
@@ -424,6 +446,12 @@ flat-timing-bad: $(FLAT_INPUTS)
 	    echo "flat timing passed on a cut SPEF"; exit 1; \
 	fi
 	grep '^flat .*FAIL, design not loaded' $(FLAT)/func_ss_100C_1v60_bad.log
+	sed 's/^set core \[at_mean_arrival clk\]/set core {-clock clk}/' $(flat_sdc_func) > $(FLAT)/pin_reference.sdc
+	! grep -q at_mean_arrival.clk $(FLAT)/pin_reference.sdc
+	if $(call flat_session,func,ss_100C_1v60,FLAT_SDC=$(FLAT)/pin_reference.sdc,_pin); then \
+	    echo "flat timing passed with stream budgets counted from the clk pin"; exit 1; \
+	fi
+	grep '^flat .*sample_data\[0\] reference .*FAIL' $(FLAT)/func_ss_100C_1v60_pin.log
 
 # BUDGET TABLE
 # Each lane port group's budget against its flat figure in all four instances,

@@ -40,14 +40,14 @@ set outside [at_mean_arrival clk]
 # JOB AND TEMPLATE BUSES
 set job_inputs [get_ports {job_valid job_samples[*] job_cal[*] job_pixel[*]}]
 set template_inputs [get_ports {tpl_write tpl_commit tpl_addr[*] tpl_data[*]}]
-set_input_delay {*}$outside -max 3.0 [concat $job_inputs $template_inputs]
+set_input_delay {*}$outside -max 6.5 [concat $job_inputs $template_inputs]
 set_input_delay {*}$outside -min 0.0 [concat $job_inputs $template_inputs]
-set_output_delay {*}$outside -max 5.0 [get_ports {job_ready tpl_busy}]
+set_output_delay {*}$outside -max 6.0 [get_ports {job_ready tpl_busy}]
 set_output_delay {*}$outside -min 0.0 [get_ports {job_ready tpl_busy}]
 
 # RESULT BUS
 set result_outputs [get_ports {res_valid res_phase[*] res_amplitude[*] res_pixel[*]}]
-set_output_delay {*}$outside -max 5.0 $result_outputs
+set_output_delay {*}$outside -max 6.5 $result_outputs
 set_output_delay {*}$outside -min 0.0 $result_outputs
 set_input_delay {*}$outside -max 4.0 [get_ports res_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
@@ -55,7 +55,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
 # RESET
 # rst_n comes from the synchronizer at the top level, so its release is timed as a
 # clocked input against recovery and removal.
-set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 5.5 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # SCAN

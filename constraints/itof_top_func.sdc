@@ -87,7 +87,10 @@ set_output_delay {*}$core -min 0.0 $core_scan_outputs
 # buffers of its own. scan_en reaches clock gates whose clock comes about 1.7 ns
 # early, so layout gives it 3.0 ns. Sign-off holds both constant in each mode.
 if {$mode eq "layout"} {
+    # test_mode is static in every mode, so its earliest arrival is its latest,
+    # and hold repair does not slow the reset trees for it.
     set_input_delay {*}$core -max 1.0 [get_ports test_mode]
+    set_input_delay {*}$core -min 1.0 [get_ports test_mode]
     set_input_delay {*}$core -max 3.0 [get_ports scan_en]
     # scan_en also reaches the scan enables of the pclk registers. That branch
     # is timed from pclk, because the clk port delay carries the clk tree's

@@ -38,6 +38,14 @@ usual for valid/ready streams:
 Latency from a sample to its result is not fixed. Results leave in the order in
 which their samples were taken, one result per sample.
 
+The neighbours launch and capture the streams through clock trees as deep as
+the engine's own, at most 6.0 ns from the ``clk`` pin. Every stream delay
+(5.0 ns on samples and ``result_ready``, 4.5 ns on calibration, 4.0 ns on
+outputs) therefore counts from the clock's arrival at the engine's registers,
+and not from the ``clk`` pin. The constraints take that arrival as the mean over
+the built tree at each corner, about 5.0 ns at the slow corner. The same holds
+for APB and ``pclk``.
+
 Top-level ports
 ---------------
 

@@ -634,26 +634,30 @@ The lane has one constraint set for all four instances. Its port delays count
 from the mean clock arrival at the lane's registers, which the balanced top
 leaves share. We take a scan flop's clock-to-output as 0.64 ns, its setup as
 0.3 ns and a buffered wire as about 1 ns per mm at the slow corner. The budget
-is what the top may use, and the lane keeps the rest of 9.7 ns:
+is what the top may use, and the lane keeps the rest of 9.7 ns. The first
+budgets were estimates from the floorplan. After the first flat timing across
+both levels we set them once more from the flat arrivals in all four instances:
 
-==================================  ===  ===========  ====================================================  ==========
-port group                          dir  budget (ns)  top path                                              lane keeps
-==================================  ===  ===========  ====================================================  ==========
-job and template buses              in   3.0          register right above the pins, 1.2 ns, doubled for    6.7
-                                                      the spread of the pins
-``job_ready``, ``tpl_busy``         out  5.0          rotation select and state register up to 2.5 mm       4.7
-                                                      away, 3.4 ns
-result bus                          out  5.0          rotation select in the collector up to 2.5 mm away,   4.7
-                                                      3.4 ns
-``res_ready``                       in   4.0          collector register to the far lane, 3.2 ns            5.7
-``rst_n``                           in   4.0          reset tree from the west corridor, 3.3 mm, 3.2 ns     5.7
-scan ports                          \-   70%          40% outside the chip, up to 3.3 mm of wire            30%
-==================================  ===  ===========  ====================================================  ==========
+==================================  ===  =====  =====  ====================================================  ==========
+port group                          dir  first  now    top path                                              lane keeps
+==================================  ===  =====  =====  ====================================================  ==========
+job and template buses              in   3.0    6.5    template bus from one register to all four lanes,     3.2
+                                                       up to 5.8 ns to the far lane
+``job_ready``, ``tpl_busy``         out  5.0    6.0    rotation select and state register up to 2.5 mm       3.7
+                                                       away, up to 5.8 ns
+result bus                          out  5.0    6.5    rotation select and credit count in the collector,    3.2
+                                                       up to 5.4 ns
+``res_ready``                       in   4.0    4.0    collector register to the far lane, up to 2.9 ns      5.7
+``rst_n``                           in   4.0    5.5    reset tree from the west corridor, up to 5.3 ns       4.2
+scan ports                          \-   70%    70%    40% outside the chip, up to 3.3 mm of wire            30%
+==================================  ===  =====  =====  ====================================================  ==========
 
-Minimum delays are 0 ns. After the first flat timing with extracted
-parasitics across both levels we set these budgets once more, so that each
-group's budget covers its flat arrival in all four instances, and keep that
-table with the flat timing record.
+After the rebudget the lane's slow view needs, counted from its mean clock
+arrival, about 2.7 ns of the 3.2 ns that it keeps on the job and template
+inputs, 1.7 ns of 3.7 on ``job_ready`` and ``tpl_busy``, 1.2 ns of 3.2 on the
+result bus, 4.9 ns of 5.7 on ``res_ready`` and 3.3 ns of 4.2 on ``rst_n``.
+Minimum delays are 0 ns. The flat figures against these budgets are kept with
+the flat timing record.
 
 Power
 -----

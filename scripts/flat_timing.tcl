@@ -76,6 +76,43 @@ if {[llength $missing] || ![llength $arrivals]} {
         [expr {[lindex $flops end] - [lindex $flops 0]}] [lindex $flops 0] [lindex $flops end]]
 }
 
+# STREAM PORT REFERENCE
+# The neighbours launch and capture the streams through a tree as deep as this
+# block's, so every stream budget must count from the clock's arrival at the
+# registers and not from the clk pin. The clock latency that the timer adds to
+# each stream port's budget must lie within the flops' own arrivals, widened
+# by the skew limit, since the timer adds the reference register's late
+# arrival and the flops' figures are midway between early and late.
+if {[info exists flops] && [llength $flops]} {
+    foreach {port direction} {sample_data[0] input cal_data[0] input result_ready input
+                               sample_ready output cal_ready output result_data[0] output} {
+        set delay_type [expr {$direction eq "input" ? "input external delay" : "output external delay"}]
+        set report_path [expr {$direction eq "input" ? "-from" : "-to"}]
+        set path_file $::env(FLAT_REPORT).port
+        report_checks $report_path [get_ports $port] -path_delay max -format full -digits 3 > $path_file
+        set channel [open $path_file]
+        set text [read $channel]
+        close $channel
+        file delete $path_file
+        set launch ""
+        foreach line [split $text \n] {
+            if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $line -> increment]} {
+                set launch $increment
+            }
+            if {[string first $delay_type $line] >= 0} break
+        }
+        if {$launch eq ""} {
+            puts "flat $mode $corner: FAIL, no clock reference found on $port"
+            incr failures
+            continue
+        }
+        set first [expr {[lindex $flops 0] - $skew_limit}]
+        set last [expr {[lindex $flops end] + $skew_limit}]
+        judge "$port reference" $launch [format "%.2f-%.2f" $first $last] \
+            [expr {$launch >= $first && $launch <= $last}]
+    }
+}
+
 # PATHS
 set report $::env(FLAT_REPORT)
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report

@@ -27,25 +27,25 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # Lane port budgets, ours to set: derived in the specification, section Partition budgets
 [[timing.port]]
 name = "job_*"
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 [[timing.port]]
 name = "tpl_*"
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 [[timing.port]]
 name = "res_*"
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.5]
 driver = "sky130_fd_sc_hd__buf_4"
 [[timing.port]]
 name = "clk"

@@ -213,8 +213,10 @@ detailed_placement
 
 # TREES BELOW THE TAPS
 # Only the taps of the top logic, the gated nets and pclk get a tree, and the
-# trunk stays as placed.
-lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+# trunk stays as placed. The clk leaves are clustered within 60 um, because a
+# default cluster strung 13 collector registers along the band behind one leaf
+# buffer, whose slew then broke the limit at the typical corner. pclk keeps
+# the default clusters, since 60 um ones spread its port registers further.
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
@@ -223,6 +225,15 @@ foreach gate $gates {
 }
 clock_tree_synthesis \
     -clk_nets $tree_nets \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_slew 0.22 \
+    -max_skew 0.2 \
+    -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 60
+clock_tree_synthesis \
+    -clk_nets [[[$block findBTerm pclk] getNet] getName] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -max_slew 0.22 \

@@ -2,11 +2,26 @@ set checkpoint stitch
 source $::env(FLOW_DIR)/common/load.tcl
 run_hook place
 
+# BUFFERS OF GLOBAL PLACEMENT
+# Timing-driven global placement leaves buffers of its own, which strung the
+# clk reset across the die through some 25 stages and missed recovery by up to
+# 1.5 ns. They are removed, and repair builds the trees from the placed loads.
+remove_buffers
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own beside its pin, so that no
 # register or gate meets the outside directly. The clock ports have their
 # root buffers from the clock tree.
 buffer_ports -inputs -outputs
+
+# TIE CELLS
+# Synthesis gives one tie cell to every register whose input is held, and the
+# reset synchronizers and the control block sit apart, so each load gets a
+# tie cell of its own beside it.
+set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
+foreach port {HI LO} {
+    repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$port
+}
 
 # REPAIR
 estimate_parasitics -placement

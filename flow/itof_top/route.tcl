@@ -22,14 +22,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/route_antenna_global.rpt
 
 # TIMING AT GLOBAL ROUTE
 # Sign-off's extraction read long scan nets up to 15% slower than the router's
-# estimate, so slew and load are repaired with a 20% margin first. Setup repair
-# then keeps every buffer, the ports' too. Hold is repaired last, to 0.15 ns at
-# both corners, which covers the gap between the estimate and the extracted
-# clock tree.
+# estimate, so slew and load are repaired with a 20% margin first. Setup repair then keeps every buffer, the ports' too, and
+# aims 0.15 ns past zero, since flat timing through the lanes' netlists read up
+# to 70 ps less than their views. Hold is repaired last, to 0.15 ns at both
+# corners, which covers the gap between the estimate and the extracted clock
+# tree.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.15
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement

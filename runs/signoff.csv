@@ -4,18 +4,18 @@ fit_lane,bench_cycles_per_pixel_row1,3.789
 fit_lane,bench_cycles_per_pixel_row2,3.789
 fit_lane,bench_workload_end_ns,181915
 fit_lane,bench_workload_start_ns,79695
-fit_lane,cell_area_um2,407874
-fit_lane,core_area_um2,615470
-fit_lane,die_area_um2,634763
+fit_lane,cell_area_um2,410733
+fit_lane,core_area_um2,618331
+fit_lane,die_area_um2,636230
 fit_lane,excepted_endpoints,0
 fit_lane,exceptions,2
-fit_lane,hold_slack_ns,0.055325
+fit_lane,hold_slack_ns,0.08195
 fit_lane,period_ns,10
-fit_lane,power_mw,20.6977
-fit_lane,setup_slack_ns,0.262732
-fit_lane,synth_cells,33080
+fit_lane,power_mw,20.6231
+fit_lane,setup_slack_ns,0.182437
+fit_lane,synth_cells,33277
 fit_lane,timed_endpoints,31228
-fit_lane,wire_length_um,1.25706e+06
+fit_lane,wire_length_um,1.29736e+06
 itof_top,bench_cycles_per_pixel,3.995
 itof_top,bench_cycles_per_pixel_row1,3.789
 itof_top,bench_cycles_per_pixel_row2,3.789

@@ -224,6 +224,14 @@ foreach bottom [list $row_a_bottom $row_b_bottom] {
   }
 }
 
+# CHANNELS BETWEEN LANES
+# Logic placed in these channels closed their mouths on the collector band,
+# where global routing then overflowed, so they too are kept for wires.
+for {set column 1} {$column < 4} {incr column} {
+  set east [expr {$lane_west + $column * $lane_pitch}]
+  create_blockage -soft -region [list [expr {$east - $lane_pitch + $lane_side}] $lane_bottom $east [expr {$lane_bottom + $lane_side}]]
+}
+
 # PINS
 # The streams enter on the north edge and leave on the south. The west edge
 # takes clk at the height of the dispatcher band, where its trunk runs, the

@@ -13,7 +13,7 @@ shift 3
 # CHAIN LENGTHS
 # The lengths come from the stitch logs, not from the netlist under test.
 chains() {
-    sed -n 's/^chain scan_in\[\([0-9]*\)\] -> scan_out\[[0-9]*\] on \([a-z]*\): \([0-9]*\) flops$/\1 \2 \3/p' "$1" | sort -n
+    sed -n 's/^chain scan_in\[\([0-9]*\)\] -> scan_out\[[0-9]*\] on \([a-z]*\): \([0-9]*\) flops, .*$/\1 \2 \3/p' "$1" | sort -n
 }
 chains "$lane_log" > "$work/lane_chains.txt"
 if [ "$(wc -l < "$work/lane_chains.txt")" -ne 4 ]; then

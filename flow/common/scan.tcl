@@ -191,17 +191,17 @@ proc scan_stitch {clock chains {band 10.0} {avoid_last {*stage1*}}} {
     }
 
     # EDGE OF THE PORTS
+    # A pin's location is the centre of its shape, inside the die, so the
+    # ports' edge is the one nearest to it.
     set first_port [$block findBTerm [lindex $chains 0 0]]
     lassign [$first_port getFirstPinLocation] found x y
-    if {$y >= [$die yMax] || $y <= [$die yMin]} {
-        set along 0
-        set away 1
-        set outward [expr {$y <= [$die yMin]}]
-    } else {
-        set along 1
-        set away 0
-        set outward [expr {$x <= [$die xMin]}]
-    }
+    set distances [list \
+        [expr {$x - [$die xMin]}] [expr {[$die xMax] - $x}] \
+        [expr {$y - [$die yMin]}] [expr {[$die yMax] - $y}]]
+    set edge [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    set along [expr {$edge < 2 ? 1 : 0}]
+    set away [expr {1 - $along}]
+    set outward [expr {$edge % 2 == 0}]
 
     # STRIPS
     set ranked {}
@@ -235,6 +235,10 @@ proc scan_stitch {clock chains {band 10.0} {avoid_last {*stage1*}}} {
             set net [output_net $flop]
         }
         drive_scan_out $out_port $net
-        utl::report "chain $in_port -> $out_port on $clock: [llength $order] flops"
+        lassign [[$block findBTerm $out_port] getFirstPinLocation] found port_x port_y
+        lassign [cell_center [lindex $order end]] end_x end_y
+        set gap [expr {(abs($end_x - $port_x) + abs($end_y - $port_y)) / $dbu}]
+        utl::report [format "chain %s -> %s on %s: %d flops, last %.0f um from its port" \
+            $in_port $out_port $clock [llength $order] $gap]
     }
 }

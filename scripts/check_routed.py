@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a routed level's reports to zero router violations and non-negative slack."""
+"""Holds a routed level's reports to zero router violations, no antenna violation and non-negative slack."""
 import argparse
 import pathlib
 import sys
@@ -44,6 +44,20 @@ def main():
     else:
         markers = [line for line in drc.read_text().splitlines() if line.strip()]
         result("router_drc", not markers, f"{len(markers)} lines in {drc.name}")
+
+    # ANTENNAS
+    antenna = reports / "route_antenna.rpt"
+    if not antenna.exists():
+        result("antenna", False, f"{antenna} missing")
+    else:
+        nets = set()
+        net = None
+        for line in antenna.read_text().splitlines():
+            if line.startswith("Net: "):
+                net = line.split()[1]
+            elif "(VIOLATED)" in line:
+                nets.add(net)
+        result("antenna", not nets, f"{len(nets)} nets over an antenna ratio in {antenna.name}")
 
     # SLACK BY CORNER
     corners = reports / "final_corners.rpt"

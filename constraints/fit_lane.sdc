@@ -42,7 +42,7 @@ set job_inputs [get_ports {job_valid job_samples[*] job_cal[*] job_pixel[*]}]
 set template_inputs [get_ports {tpl_write tpl_commit tpl_addr[*] tpl_data[*]}]
 set_input_delay {*}$outside -max 6.5 [concat $job_inputs $template_inputs]
 set_input_delay {*}$outside -min 0.0 [concat $job_inputs $template_inputs]
-set_output_delay {*}$outside -max 6.0 [get_ports {job_ready tpl_busy}]
+set_output_delay {*}$outside -max 6.5 [get_ports {job_ready tpl_busy}]
 set_output_delay {*}$outside -min 0.0 [get_ports {job_ready tpl_busy}]
 
 # RESULT BUS

@@ -91,6 +91,10 @@ if {$mode eq "layout"} {
     # and hold repair does not slow the reset trees for it.
     set_input_delay {*}$core -max 1.0 [get_ports test_mode]
     set_input_delay {*}$core -min 1.0 [get_ports test_mode]
+    # The lanes' reset pins are held to their budget of 5.5 ns, less 0.3 ns, from
+    # the launching register's clock, since timing through the lane's view
+    # alone lets the reset tree spend the lane's own share.
+    set_max_delay 5.2 -ignore_clock_latency -from [all_registers -clock clk] -to [get_pins u_lane*/rst_n]
     set_input_delay {*}$core -max 3.0 [get_ports scan_en]
     # scan_en also reaches the scan enables of the pclk registers. That branch
     # is timed from pclk, because the clk port delay carries the clk tree's

@@ -643,8 +643,8 @@ port group                          dir  first  now    top path                 
 ==================================  ===  =====  =====  ====================================================  ==========
 job and template buses              in   3.0    6.5    template bus from one register to all four lanes,     3.2
                                                        up to 5.8 ns to the far lane
-``job_ready``, ``tpl_busy``         out  5.0    6.0    rotation select and state register up to 2.5 mm       3.7
-                                                       away, up to 5.8 ns
+``job_ready``, ``tpl_busy``         out  5.0    6.5    rotation select and state register up to 2.5 mm       3.2
+                                                       away, up to 6.0 ns
 result bus                          out  5.0    6.5    rotation select and credit count in the collector,    3.2
                                                        up to 5.4 ns
 ``res_ready``                       in   4.0    4.0    collector register to the far lane, up to 2.9 ns      5.7
@@ -654,10 +654,15 @@ scan ports                          \-   70%    70%    40% outside the chip, up 
 
 After the rebudget the lane's slow view needs, counted from its mean clock
 arrival, about 2.7 ns of the 3.2 ns that it keeps on the job and template
-inputs, 1.7 ns of 3.7 on ``job_ready`` and ``tpl_busy``, 1.2 ns of 3.2 on the
+inputs, 1.7 ns of 3.2 on ``job_ready`` and ``tpl_busy``, 1.2 ns of 3.2 on the
 result bus, 4.9 ns of 5.7 on ``res_ready`` and 3.3 ns of 4.2 on ``rst_n``.
 Minimum delays are 0 ns. The flat figures against these budgets are kept with
 the flat timing record.
+
+The top is built against the lane's views, which give the lane's own timing
+and not its budgets, so the top could spend what the lane leaves unused. The
+reset tree did so (up to 6.2 ns against 5.5), so the top's layout constraints
+hold the lanes' ``rst_n`` pins to 5.2 ns from the launching register's clock.
 
 Power
 -----
@@ -726,3 +731,13 @@ point the testbench passes every run bit-exact with the model, both levels
 reach the mutant and coverage bars, and the lane gives SIGNOFF PASS. A later
 change to ``rtl/`` needs its reason from a report, a review finding or a
 failing test, named in its commit message and its run record.
+
+Changes after the freeze:
+
+==========  ===========================  ==================================================
+commit      file                         reason
+==========  ===========================  ==================================================
+f0eafca     ``rtl/itof_dispatch.v``      ``+test=restart`` failed: a sample taken as the
+                                         run stopped let IDLE read 1 for one cycle (review
+                                         case S4, run record 08)
+==========  ===========================  ==================================================

@@ -28,13 +28,13 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[timing.port]]
 name = "job_*"
 input_ns = [0.0, 6.5]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 [[timing.port]]
 name = "tpl_*"
 input_ns = [0.0, 6.5]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 6.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 [[timing.port]]

@@ -269,10 +269,12 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # TIMING REPAIR
+# Hold waits for global route. Repaired here from placement estimates, it put
+# delay cells on the path from result_ready into the collector, which setup
+# repair then could not take out, and flat timing missed by 50 ps there.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 

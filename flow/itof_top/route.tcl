@@ -16,17 +16,13 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.1
 global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt
 
-# ANTENNAS
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-check_antennas -report_file $::env(REPORTS_DIR)/route_antenna_global.rpt
-
 # TIMING AT GLOBAL ROUTE
 # Sign-off's extraction read long scan nets up to 15% slower than the router's
-# estimate, so slew and load are repaired with a 20% margin first. Setup repair then keeps every buffer, the ports' too, and
-# aims 0.15 ns past zero, since flat timing through the lanes' netlists read up
-# to 70 ps less than their views. Hold is repaired last, to 0.15 ns at both
-# corners, which covers the gap between the estimate and the extracted clock
-# tree.
+# estimate, so slew and load are repaired with a 20% margin first. Setup repair
+# then keeps every buffer, the ports' too, and aims 0.15 ns past zero, since
+# flat timing through the lanes' netlists read up to 70 ps less than their
+# views. Hold is repaired last, to 0.15 ns at both corners, which covers the
+# gap between the estimate and the extracted clock tree.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
@@ -35,6 +31,13 @@ repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement
 global_route -end_incremental
+
+# ANTENNAS
+# Timing repair makes nets of its own, so antennas are repaired after it, on the
+# nets as they will be routed.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
+check_antennas -report_file $::env(REPORTS_DIR)/route_antenna_global.rpt
+
 estimate_parasitics -global_routing
 report_stage global_route
 report_corners global_route

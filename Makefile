@@ -32,13 +32,13 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
 COMMON_TCL = $(wildcard flow/common/*.tcl)
 
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
-TOP_STAGES = floorplan scan pdn global_place stitch place cts route
+TOP_STAGES = floorplan scan pdn global_place stitch place cts route eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 lane_env = DESIGN_NAME=fit_lane RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
            LIB_FILES=$(SLOW_LIB) FAST_LIB_FILES=$(FAST_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= ADDITIONAL_FAST_LIBS= \
            FILL_RULES=$(LANE_FILL) $(call level_dirs,fit_lane)
-top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
+top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" HOLE_PATCHES=$(TOP)/results/route_holes.txt SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
           LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS="$(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
           ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ss_100C_1v60.lib" FAST_LIB_FILES=$(FAST_LIB) \
           ADDITIONAL_FAST_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ff_n40C_1v95.lib" \
@@ -181,6 +181,15 @@ top_input_stitch = $(TOP)/results/global_place.odb
 top_input_place = $(TOP)/results/stitch.odb
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
+top_input_eco = $(TOP)/results/route.odb $(TOP)/results/route_holes.txt
+
+# HOLES
+# The router can close a loop of one net around a gap under the layer's least
+# hole area. The gaps are found in the routed DEF and filled by the eco stage.
+$(TOP)/results/route_holes.txt: $(TOP)/results/route.odb flow/common/hole_patches.py $(STREAM_TECH)
+	klayout -zz -r flow/common/hole_patches.py -rd design=itof_top -rd def_file=$(TOP)/results/route.def \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
+	    -rd tech=$(STREAM_TECH) -rd out=$@ > $(TOP)/logs/holes.log 2>&1 || (tail -20 $(TOP)/logs/holes.log; exit 1)
 
 define top_stage
 $(TOP)/stamps/$(1).hash: flow/itof_top/$(1).tcl $(COMMON_TCL) $(TOP_SDC) $(top_input_$(1))
@@ -197,7 +206,7 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 # The top's GDS takes the SRAMs' layouts and the lane's own final GDS.
 TOP_GDS = $(TOP)/results/final.gds
 SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
-$(TOP)/stamps/finish.hash: flow/itof_top/finish.tcl $(COMMON_TCL) $(TOP_SDC) $(TOP)/results/route.odb
+$(TOP)/stamps/finish.hash: flow/itof_top/finish.tcl $(COMMON_TCL) $(TOP_SDC) $(TOP)/results/eco.odb
 $(TOP)/results/final.odb: $(TOP)/stamps/finish.hash
 	env $(top_env) $(PNR) flow/itof_top/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
 	    || (tail -20 $(TOP)/logs/finish.log; exit 1)

@@ -161,3 +161,92 @@ read with about 3.7 ns before wire, the port budgets (4.7 ns in, 5.7 ns out,
 split given straps with a pitch-to-width ratio of at most about 77, the fixed
 rotation (order kept, no deadlock with result slots reserved) and the
 four-phase template handshake across either reset.
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements found five more cases.
+Each held for the plan as written. The table gives the case, what the design
+does about it and the run that shows it. The lane probes named below are bench
+checks inside the lanes, built only with ``LANE_PROBES`` (``make lane-probes``),
+since sign-off's bench may not look inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - design
+     - covered by
+   * - S1
+     - serious
+     - The plan copies calibration and index into a two-entry finish buffer
+       when the fourth iteration issues. Jobs that enter an idle lane close
+       together (entries at cycles 0, 4 and 16) issue their fourth iterations
+       12 cycles apart or less, and the third copy lands while the finish
+       still needs the first, so a pixel leaves with another's index and
+       calibration. Only steady full-rate traffic keeps the copies apart.
+     - The copy is taken in the fourth write-back cycle, one cycle before the
+       fourth phase and amplitude reach the finish, which reads it for two
+       cycles. Write-backs follow the fixed slot rotation, so two copies are
+       at least 8/E cycles apart (4 at E = 2, 2 at E = 4), whatever the
+       traffic.
+     - ``+test=burst`` (bursts after pauses of 0 to 200 cycles, entries at
+       all 24 loop cycles, bit for bit). The lane probes saw copies 4 cycles
+       apart at least, and fired on a lane whose finish reads three cycles
+       late (``make lane-probes-bad``).
+   * - S2
+     - serious
+     - With results waiting behind a low ``result_ready``, clearing and
+       setting ENABLE, or a ``presetn`` pulse, loads new scales and clears the
+       collector's counts under the old results, which then leave with the
+       new scale and as the new frame's first pixels. A template write after
+       the disable changes the table under pixels still in their fit.
+     - A run starts only when the engine holds no pixel, the collector and
+       result register included, and no template request waits. A template
+       write or COMMIT while the engine drains is held on the ``clk`` side
+       until it has drained.
+     - ``+test=drain`` (about 26 results waiting at each of a disable and
+       enable, a ``presetn`` pulse and a template write with COMMIT, all bit
+       for bit with the old and then the new settings).
+   * - S3
+     - serious
+     - Stream delays stated against the ``clk`` pin, with no latency for the
+       neighbours' trees, let hold repair pad every input by the block's
+       insertion and let setup pass at 10.0 ns where the real arrival is
+       15.0 ns. Outputs are squeezed by the same reference.
+     - Every stream and APB delay counts from the mean clock arrival at the
+       block's registers at each corner, which the constraints take from the
+       built tree. The interface document states it.
+     - ``make flat-timing`` checks the reference of every stream port against
+       the flops' arrivals; ``make flat-timing-bad`` shows the check failing
+       on constraints that count from the pin.
+   * - S4
+     - moderate
+     - A calibration word or sample held in an input stage across a disable
+       survives the restart and is written as pixel 0's, shifting every later
+       pixel by one. IDLE covers only the lanes and the collector, so the
+       host sees the engine stopped with the word still held.
+     - The calibration input register takes a word only when its buffer has
+       room, and a run start clears the fill state, so no word is held across
+       a restart. A sample taken in the cycle that the run stops now counts as
+       pending in that cycle. Before this change, IDLE read 1 for one cycle
+       with that sample in the input register.
+     - ``+test=restart`` (stops at offsets -4 to +9 cycles from the last
+       calibration word of a row, with a sample waiting or a word held, bit
+       for bit after each restart). It failed on the design before the
+       dispatcher change.
+   * - S5
+     - moderate
+     - The plan's lane has no commit input and no busy output. A lane that
+       recomputes its column constants on the write of entry 63 keeps stale
+       constants when the host rewrites entry 10 alone and commits, while the
+       status reports the commit done.
+     - The lane has ``tpl_commit`` and ``tpl_busy``. TPL_BUSY reads 1 until
+       the pass has ended in all four lanes, and a run enabled during the
+       pass starts after it.
+     - ``+test=commit_one`` (entry 10 and then entry 63 rewritten alone and
+       committed, each bit for bit against the model's table; 36 of the 48
+       pixels a step fail with stale column constants).

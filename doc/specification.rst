@@ -653,9 +653,9 @@ scan ports                          \-   70%    70%    40% outside the chip, up 
 ==================================  ===  =====  =====  ====================================================  ==========
 
 After the rebudget the lane's slow view needs, counted from its mean clock
-arrival, about 2.7 ns of the 3.2 ns that it keeps on the job and template
-inputs, 1.7 ns of 3.2 on ``job_ready`` and ``tpl_busy``, 1.2 ns of 3.2 on the
-result bus, 4.9 ns of 5.7 on ``res_ready`` and 3.3 ns of 4.2 on ``rst_n``.
+arrival, about 2.9 ns of the 3.2 ns that it keeps on the job and template
+inputs, 1.5 ns of 3.2 on ``job_ready`` and ``tpl_busy``, 1.2 ns of 3.2 on the
+result bus, 4.2 ns of 5.7 on ``res_ready`` and 2.6 ns of 4.2 on ``rst_n``.
 Minimum delays are 0 ns. The flat figures against these budgets are kept with
 the flat timing record.
 

@@ -21,6 +21,16 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 06   4c94ead  itof_top  sign-off      +0.234   0        +0.110   0         3      131,030      clocks
 07   66fa58c  both      flat, ss      -0.063   -0.063   +0.425   \-        \-     \-           flat
 07   \-       fit_lane  rebudget      -1.921   -21.44   +0.151   \-        \-     \-           undone
+08   \-       both      flat, ss      +0.025   0        +0.458   \-        \-     \-           trial 1
+08   \-       itof_top  global route  -0.502   -1.300   +0.155   \-        \-     \-           chain
+08   \-       itof_top  global route  \-       \-       \-       GRT-0116  \-     \-           3 trials
+08   318e376  itof_top  sign-off      +0.302   0        +0.089   0         0      \-           antenna
+08   \-       both      flat, ss      -0.050   -0.530   +0.422   \-        \-     \-           stitch
+08   8010ee3  fit_lane  sign-off      +0.144   0        +0.102   0         0      411,780      PASS
+08   8010ee3  itof_top  route         +0.024   0        +0.038   0         0      \-           routed
+08   8010ee3  both      flat, ss      +0.024   0        +0.178   \-        \-     \-           flat
+08   8010ee3  itof_top  sign-off      +0.009   0        +0.064   0         1      138,490      m4.7
+08   11adc06  itof_top  sign-off      +0.009   0        +0.064   0         0      138,490      PASS
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -32,4 +42,5 @@ The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
 - 04_top_placement.rst
 - 05_lane_signoff.rst
 - 06_top_signoff.rst
-- 07_flat_timing_and_budgets.rst (with budget_table.rst)
+- 07_flat_timing_and_budgets.rst
+- 08_second_pass.rst (with budget_table.rst)

@@ -9,67 +9,75 @@ iterations, and returns distance, amplitude and flags. The top level
 interface and four copies of one hardened partition, `fit_lane`, at E = 2
 sample evaluators a lane.
 
-![routed lane](runs/images/fit_lane_routed.png)
+![routed top](runs/images/itof_top_routed.png)
 
-The placed top is in `runs/images/itof_top_placed.png`.
+The routed lane is in `runs/images/fit_lane_routed.png`.
 
 ## Status
 
-`fit_lane` is signed off: a whole `signoff run signoff/fit_lane.toml` gives
-SIGNOFF PASS (runs/05), with its figures in `runs/signoff.csv`. `itof_top` is
-not signed off: its whole run fails on two clock items and three DRC markers,
-all listed in `signoff/pending` (runs/06). Flat timing across both levels is clean but for
-one path 63 ps short at the slow corner, and the port budgets are not yet
-covered (runs/07). The RTL is frozen at commit 578dd34.
+Figures below come from the builds of commits 8010ee3 (lane) and 11adc06
+(top), run record 08. Both levels are signed off: a whole `signoff run` gives
+SIGNOFF PASS for `fit_lane` and for `itof_top`, in both modes at the slow,
+typical and fast corners, with their figures in `runs/signoff.csv`. Flat
+timing across both levels is clean in both modes at ss and ff, and every lane
+port budget covers its flat arrival in all four instances. `signoff/pending`
+is empty.
+
+The RTL was frozen at commit 578dd34. One change followed, at f0eafca, for a
+failing directed test (`+test=restart`); the specification lists it.
 
 ## Targets and results
-
-Figures come from the records in `runs/`, each naming its commit; the latest
-build is that of commit 4c94ead and after.
 
 | target (the specification's) | limit | measured | record |
 |---|---|---|---|
 | throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | bench `+test=workload` |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
-| lane size (synthesis, E = 2) | about 22,000 cells planned | 33,080 cells (planned size corrected) | runs/02 |
-| lane cell area with scan flops | under 384,000 um2 | 380,588 um2, lane 796.72 um square | runs/02 |
+| lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | runs/02, 08 |
+| lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2, lane 796.72 um square | runs/02 |
 | outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | runs/04 |
-| placed setup slack at ss, lane / top | within about 5% of 10 ns | +0.50 / +1.00 ns | runs/03, 04 |
-| lane sign-off (both modes, ss and ff, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.263, hold +0.055 ns, 20.7 mW | runs/05 |
-| top sign-off timing (slack check, both modes, three corners) | not negative | 45 of 45 items pass | runs/06 |
-| flat setup and hold, both modes, ss and ff | not negative | hold clean; setup -0.063 ns at ss in function mode (open) | runs/07 |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.05 ns (flat, ss) | runs/07 |
-| skew within clk across both levels | at most 0.6 ns | 0.587 ns (flat, ss) | runs/07 |
-| static IR drop, lane / top | 1.0% / 2.0% | within (lane PASS; top ir PASS with 5 mW a SRAM) | runs/05, 06 |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.144, hold +0.102 ns, 20.3 mW | runs/08 |
+| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.009, hold +0.064 ns, 180.6 mW with the lanes | runs/08 |
+| flat setup and hold, both modes, ss and ff | not negative | setup +0.024 ns (ss), hold +0.038 ns (ff) | runs/08 |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.227 ns (flat, ss) | runs/08 |
+| skew within clk across both levels | at most 0.6 ns | 0.534 ns (flat, ss) | runs/08 |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | runs/budget_table.rst |
+| static IR drop, lane / top | 1.0% / 2.0% | within (sign-off ir, 5 mW a SRAM) | runs/08 |
 | mutants, all / control | 85% / 70% | 28 of 30 / 17 of 20 at both levels | CI |
-| coverage, lines / branches | 90% / 90% | 98.7% / 98.5% (top), 98.0% / 98.3% (lane) | CI |
+| coverage, lines / branches | 90% / 90% | 98.7% / 98.5% (top) | CI |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and design review (`doc/`); RTL freeze declared.
+- Specification, interface and design review (`doc/`), with the cases of a
+  second reading (S1 to S5) and their directed runs.
 - Bit-accurate model (`model/`) and its generated vectors (`tests/cases/`).
-- RTL of both levels at full size (`rtl/`); ten testbench runs, bit-exact.
-- Constraints by mode and level (`constraints/`).
-- Both levels built to a routed GDS with no router violation; the lane signed off.
-- Own scripts: floorplan check, routed-level check, scan shift through all
-  20 chains, four-state reset check, equivalence of each level's last netlist,
-  flat timing and the budget table, each with its bad-input test.
+- RTL of both levels at full size (`rtl/`); twelve testbench runs (sixteen
+  tests), bit-exact.
+- Constraints by mode and level (`constraints/`), with the lane's ports
+  rebudgeted once from the flat arrivals.
+- Both levels routed to GDS and signed off, the top with an eco stage that
+  fills the routed wires' gaps under the least hole area.
+- Own scripts: floorplan check, routed-level check (router markers, antennas,
+  slack), scan shift through all 20 chains, four-state reset check,
+  equivalence of each level's last netlist, flat timing with the stream port
+  reference, the budget table and the lane probes, each with its bad-input
+  test.
 
-Open (rows in `signoff/pending`):
-- Top DRC: two mcon length markers (ct.1_b) and one met4 hole marker (m4.7)
-  in the dispatcher band, not yet traced (runs/06).
-- Top clocks: port skew on `clk` 6 ps over 0.5 ns at four collector
-  registers, and clock slew of 354 ps at the typical corner on 13 collector
-  clock pins (runs/06).
-- Flat setup at ss in function mode, 63 ps short on `result_ready` into the
-  collector (runs/07).
-- The one rebudget of the lane's ports: tried and withdrawn, budgets not yet
-  covering the flat arrivals (runs/07).
+Open, with no pending row since nothing fails on them:
+- The lane's own clock tree spans 2.20 to 2.50 ns in its slow view, over its
+  2.0 ns share in the specification. The cap across both levels holds (5.23 ns
+  of 6.0).
+- The flow never loads the typical corner, so hold there rests on the
+  flow's margin; sign-off checks it.
+- The top's setup slack at sign-off is 9 ps and its flat hold at ff 38 ps:
+  closed, with little to spare.
 - Not measured: current density, the density rules (not asked for).
-- Mutant survivors held unreachable from the ports by reading the RTL, which
-  no proof has settled: the intake's `stage_valid` reset, a commit row
-  compare, an SRAM read address select.
+- Mutant survivors that no run kills and no proof has settled: a commit row
+  compare, the template harmonic's rotate condition, an SRAM read address
+  select and the finish's cosine weight load (`fit_finish.v`), which the
+  finish's timing margin may mask.
+- The lane probes (finish loads, job order, commit pass) look inside the
+  design, so the sign-off bench leaves them out; `make lane-probes` runs them.
 
 ## Building and testing
 
@@ -80,11 +88,11 @@ versions and which one runs each step), OpenROAD, KLayout, Verilator and
 Python 3.
 
 - `make ci` runs every check that a landing must pass (the test command); it
-  takes about ten minutes.
+  takes about seven minutes on this machine.
 - `make signoff` rebuilds every level to its GDS and runs the sign-off and the own checks (outside CI).
 - `make lane` and `make top` build each level to its GDS in `build/`.
 - `make check-floorplan`, `make equiv`, `make scan-shift`, `make reset-x`,
-  `make flat-timing`, `make budget-table`, `make early`, each with a `-bad`
-  variant where it applies.
+  `make flat-timing`, `make budget-table`, `make lane-probes`, `make early`,
+  each with a `-bad` variant where it applies.
 - `signoff run signoff/fit_lane.toml`, then `signoff run signoff/itof_top.toml`,
   run the whole sign-off (about 12 minutes each).

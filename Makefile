@@ -482,5 +482,5 @@ budget-table: $(FLAT_INPUTS) scripts/budget_table.tcl $(LANE_SDC)
 signoff: lane top
 	signoff run signoff/fit_lane.toml
 	signoff run signoff/itof_top.toml
-	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan
+	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes
 	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table

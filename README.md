@@ -88,7 +88,7 @@ versions and which one runs each step), OpenROAD, KLayout, Verilator and
 Python 3.
 
 - `make ci` runs every check that a landing must pass (the test command); it
-  takes about seven minutes on this machine.
+  takes about eight minutes on this machine.
 - `make signoff` rebuilds every level to its GDS and runs the sign-off and the own checks (outside CI).
 - `make lane` and `make top` build each level to its GDS in `build/`.
 - `make check-floorplan`, `make equiv`, `make scan-shift`, `make reset-x`,

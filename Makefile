@@ -152,6 +152,38 @@ $(LANE_GDS): $(LANE)/results/final.odb flow/common/stream_gds.py $(STREAM_TECH)
 lane-finish: $(LANE_GDS)
 .PHONY: lane-finish
 
+# CORNER EXTRACTION
+# Each corner's parasitics come from the kit's rule set for it, maximum RC at
+# the slow corner, nominal at the typical and minimum at the fast, read from
+# the routed DEF: $(call extraction,LEVEL,CORNER,LEFS)
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+rc_ss_100C_1v60 = max
+rc_tt_025C_1v80 = nom
+rc_ff_n40C_1v95 = min
+define extraction
+$(BUILD)/$(1)/results/final_$(2).spef: $(BUILD)/$(1)/results/final.odb flow/common/extract.tcl $(3)
+	env LAYOUT_LEFS="$(TECH_LEF) $(SC_LEF) $(3)" LAYOUT_DEF=$(BUILD)/$(1)/results/final.def \
+	    EXTRACT_RULES=$(RCX_RULES).$(rc_$(2)).calibre SPEF_OUT=$$@ openroad -exit -no_splash flow/common/extract.tcl \
+	    > $(BUILD)/$(1)/logs/extract_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/extract_$(2).log; exit 1)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call extraction,fit_lane,$(corner),)))
+$(foreach corner,$(CORNERS),$(eval $(call extraction,itof_top,$(corner),$(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF))))
+spef = $(BUILD)/$(1)/results/final_$(2).spef
+
+# ROUTED REPORTS
+# Slack, latency and electrical reports of each level's final database, the
+# slow corner on its maximum RC and the fast one on its minimum.
+define final_report
+$(BUILD)/$(1)/reports/final_corners.rpt: $(BUILD)/$(1)/results/final.odb flow/common/final_report.tcl \
+                                         $(call spef,$(1),ss_100C_1v60) $(call spef,$(1),ff_n40C_1v95)
+	env $(2) SLOW_SPEF=$(call spef,$(1),ss_100C_1v60) FAST_SPEF=$(call spef,$(1),ff_n40C_1v95) \
+	    $(PNR) flow/common/final_report.tcl > $(BUILD)/$(1)/logs/final_report.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/logs/final_report.log; exit 1)
+endef
+$(eval $(call final_report,fit_lane,$(lane_env)))
+$(eval $(call final_report,itof_top,$(top_env)))
+
 # LANE VIEWS
 # Each corner's view comes from a session of its own and from the constraints
 # without their driving cell, which would count into every arc.
@@ -159,17 +191,17 @@ $(LANE)/results/fit_lane_views.sdc: $(LANE_SDC)
 	grep -v set_driving_cell $< > $@
 
 $(LANE)/stamps/views.hash: flow/fit_lane/views.tcl $(COMMON_TCL) $(LANE)/results/fit_lane_views.sdc \
-                           $(LANE)/results/final.odb
+                           $(LANE)/results/final.odb $(foreach corner,$(CORNERS),$(call spef,fit_lane,$(corner)))
+view_session = env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=$(1) LIB_FILES=$(2) \
+               VIEW_SPEF=$(call spef,fit_lane,$(1)) $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_$(1).log 2>&1 \
+               || (tail -20 $(LANE)/logs/views_$(1).log; exit 1)
 $(LANE)/results/fit_lane.lef: $(LANE)/stamps/views.hash
-	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=ss_100C_1v60 \
-	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ss.log 2>&1 || (tail -20 $(LANE)/logs/views_ss.log; exit 1)
-	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=tt_025C_1v80 LIB_FILES=$(TYPICAL_LIB) \
-	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_tt.log 2>&1 || (tail -20 $(LANE)/logs/views_tt.log; exit 1)
-	env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=ff_n40C_1v95 LIB_FILES=$(FAST_LIB) \
-	    $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_ff.log 2>&1 || (tail -20 $(LANE)/logs/views_ff.log; exit 1)
+	$(call view_session,ss_100C_1v60,$(SLOW_LIB))
+	$(call view_session,tt_025C_1v80,$(TYPICAL_LIB))
+	$(call view_session,ff_n40C_1v95,$(FAST_LIB))
 $(filter %.lib,$(LANE_VIEWS)): $(LANE)/results/fit_lane.lef
 
-lane: $(LANE_GDS) $(LANE_VIEWS)
+lane: $(LANE_GDS) $(LANE_VIEWS) $(LANE)/reports/final_corners.rpt
 views: $(LANE_VIEWS)
 
 # TOP STAGES
@@ -223,19 +255,19 @@ top-finish: $(TOP_GDS)
 # corner a session.
 top_fast_libs = LIB_FILES=$(FAST_LIB) ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ff_n40C_1v95.lib"
 define top_clock_report
-$(TOP)/reports/$(1)_clock_groups_$(2).rpt: $(TOP)/results/$(1).odb flow/itof_top/clock_groups.tcl flow/common/clock.tcl
-	env $(top_env) $(3) CLOCK_CHECKPOINT=$(1) CLOCK_CORNER=$(2) $(PNR) flow/itof_top/clock_groups.tcl \
+$(TOP)/reports/$(1)_clock_groups_$(2).rpt: $(TOP)/results/$(1).odb flow/itof_top/clock_groups.tcl flow/common/clock.tcl $(4)
+	env $(top_env) $(3) CLOCK_CHECKPOINT=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(4) $(PNR) flow/itof_top/clock_groups.tcl \
 	    > $(TOP)/logs/$(1)_clock_groups_$(2).log 2>&1 || (tail -20 $(TOP)/logs/$(1)_clock_groups_$(2).log; exit 1)
 endef
 $(eval $(call top_clock_report,cts,ss,))
 $(eval $(call top_clock_report,cts,ff,$(top_fast_libs)))
-$(eval $(call top_clock_report,final,ss,))
-$(eval $(call top_clock_report,final,ff,$(top_fast_libs)))
+$(eval $(call top_clock_report,final,ss,,$(call spef,itof_top,ss_100C_1v60)))
+$(eval $(call top_clock_report,final,ff,$(top_fast_libs),$(call spef,itof_top,ff_n40C_1v95)))
 TOP_CLOCK_REPORTS = $(foreach stage,cts final,$(foreach corner,ss ff,$(TOP)/reports/$(stage)_clock_groups_$(corner).rpt))
 top-clocks: $(TOP_CLOCK_REPORTS)
 .PHONY: top-clocks
 
-top: $(TOP_GDS) $(TOP_CLOCK_REPORTS)
+top: $(TOP_GDS) $(TOP_CLOCK_REPORTS) $(TOP)/reports/final_corners.rpt
 
 # PICTURES
 picture: $(LANE)/results/final.odb $(TOP)/results/final.odb
@@ -409,36 +441,37 @@ flat_sdc_shift = constraints/itof_top_shift.sdc
 flat_libs_ss_100C_1v60 = $(SLOW_LIB) $(SRAM_LIB)
 flat_libs_ff_n40C_1v95 = $(FAST_LIB) $(SRAM_LIB)
 
-FLAT_LANE_SPEF ?= $(LANE)/results/final.spef
-FLAT_LANE_SOURCE ?= the lane flow's own extraction, one set for both corners, not the sign-off extraction
+# Each corner reads both levels' extraction at that corner's rule set.
+flat_lane_spef = $(call spef,fit_lane,$(1))
+flat_lane_source = the lane's routed extraction with the kit's $(rc_$(1))-RC rule set
 TOP_CHECKPOINT = $(or $(lastword $(foreach stage,place cts global_route route,\
                      $(if $(wildcard $(TOP)/results/$(stage).odb),$(stage)))),place)
-ifneq ($(wildcard $(TOP)/results/final.spef),)
+ifneq ($(wildcard $(TOP)/results/final.odb),)
 FLAT_TOP_NETLIST = $(TOP)/results/final.v
-FLAT_TOP_SPEF = $(TOP)/results/final.spef
-FLAT_TOP_SOURCE = the top flow's own extraction
+flat_top_spef = $(call spef,itof_top,$(1))
+flat_top_source = the top's routed extraction with the kit's $(rc_$(1))-RC rule set
 else
 FLAT_TOP_NETLIST = $(FLAT)/itof_top.v
-FLAT_TOP_SPEF = $(FLAT)/itof_top.spef
-FLAT_TOP_SOURCE = estimated from a global route of its $(TOP_CHECKPOINT) checkpoint, since it is not yet extracted
-$(FLAT_TOP_SPEF): $(TOP)/results/$(TOP_CHECKPOINT).odb scripts/flat_timing_parasitics.tcl
+flat_top_spef = $(FLAT)/itof_top.spef
+flat_top_source = estimated from a global route of its $(TOP_CHECKPOINT) checkpoint, since it is not yet extracted
+$(FLAT)/itof_top.spef: $(TOP)/results/$(TOP_CHECKPOINT).odb scripts/flat_timing_parasitics.tcl
 	@mkdir -p $(FLAT)
 	env $(top_env) REPORTS_DIR=$(FLAT) LOG_DIR=$(FLAT) FLAT_CHECKPOINT=$(TOP_CHECKPOINT) \
 	    FLAT_TOP_SPEF=$@ FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) $(PNR) scripts/flat_timing_parasitics.tcl \
 	    > $(FLAT)/parasitics.log 2>&1 || (tail -20 $(FLAT)/parasitics.log; exit 1)
-$(FLAT_TOP_NETLIST): $(FLAT_TOP_SPEF)
+$(FLAT_TOP_NETLIST): $(FLAT)/itof_top.spef
 endif
 
-FLAT_INPUTS = $(FLAT_TOP_SPEF) $(FLAT_TOP_NETLIST) $(LANE)/results/final.odb $(SRAM_LIB) \
-              $(wildcard scripts/flat_timing*.tcl)
-flat_env = LANE_NETLIST=$(LANE)/results/final.v LANE_SPEF=$(FLAT_LANE_SPEF) LANE_SPEF_SOURCE="$(FLAT_LANE_SOURCE)" \
-           TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_SPEF_SOURCE="$(FLAT_TOP_SOURCE)"
-flat_session = env $(flat_env) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
+flat_inputs = $(call flat_top_spef,$(1)) $(call flat_lane_spef,$(1)) $(FLAT_TOP_NETLIST) $(LANE)/results/final.odb \
+              $(SRAM_LIB) $(wildcard scripts/flat_timing*.tcl)
+flat_env = LANE_NETLIST=$(LANE)/results/final.v LANE_SPEF=$(call flat_lane_spef,$(1)) LANE_SPEF_SOURCE="$(call flat_lane_source,$(1))" \
+           TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(1)) TOP_SPEF_SOURCE="$(call flat_top_source,$(1))"
+flat_session = env $(call flat_env,$(2)) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
                FLAT_LIBS="$(flat_libs_$(2))" FLAT_REPORT=$(FLAT)/$(1)_$(2)$(4).rpt $(3) \
                sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2)$(4).log 2>&1
 
 define flat_target
-flat-$(1)-$(2): $(FLAT_INPUTS)
+flat-$(1)-$(2): $(call flat_inputs,$(2))
 	@mkdir -p $(FLAT)
 	$(call flat_session,$(1),$(2)); status=$$$$?; grep '^flat ' $(FLAT)/$(1)_$(2).log; exit $$$$status
 .PHONY: flat-$(1)-$(2)
@@ -448,9 +481,9 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 
 # The flat timing must fail on a lane SPEF that is cut short, and on stream
 # budgets that count from the clk pin instead of the tree.
-flat-timing-bad: $(FLAT_INPUTS)
+flat-timing-bad: $(call flat_inputs,ss_100C_1v60)
 	@mkdir -p $(FLAT)
-	head -c 20000000 $(LANE)/results/final.spef > $(FLAT)/lane_cut.spef
+	head -c 20000000 $(call flat_lane_spef,ss_100C_1v60) > $(FLAT)/lane_cut.spef
 	if $(call flat_session,func,ss_100C_1v60,LANE_SPEF=$(FLAT)/lane_cut.spef,_bad); then \
 	    echo "flat timing passed on a cut SPEF"; exit 1; \
 	fi
@@ -465,9 +498,9 @@ flat-timing-bad: $(FLAT_INPUTS)
 # BUDGET TABLE
 # Each lane port group's budget against its flat figure in all four instances,
 # in function mode at the slow corner.
-budget-table: $(FLAT_INPUTS) scripts/budget_table.tcl $(LANE_SDC)
+budget-table: $(call flat_inputs,ss_100C_1v60) scripts/budget_table.tcl $(LANE_SDC)
 	@mkdir -p $(FLAT)
-	env $(flat_env) SIGNOFF_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_SDC=$(flat_sdc_func) \
+	env $(call flat_env,ss_100C_1v60) SIGNOFF_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_SDC=$(flat_sdc_func) \
 	    FLAT_LIBS="$(flat_libs_ss_100C_1v60)" LANE_SDC=$(LANE_SDC) BUDGET_TABLE=$(FLAT)/budget_table.rst \
 	    sta -no_splash -exit scripts/budget_table.tcl > $(FLAT)/budget_table.log 2>&1; \
 	    status=$$?; grep -v '^Warning' $(FLAT)/budget_table.log; exit $$status

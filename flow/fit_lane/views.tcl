@@ -4,9 +4,10 @@ source $::env(FLOW_DIR)/common/load.tcl
 run_hook views
 
 # TIMING VIEW
-# One corner a session, so that each view carries its own corner's delays.
+# One corner a session, with that corner's libraries and extraction, so that
+# each view carries its own corner's delays.
 set corner $::env(VIEW_CORNER)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name fit_lane_$corner -cell_name fit_lane $::env(RESULTS_DIR)/fit_lane_$corner.lib
 
 # ABSTRACT

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/common/clock.tcl
 # One corner is loaded, so the late arrivals are that corner's own.
 set_propagated_clock [all_clocks]
 if {$checkpoint eq "final"} {
-    read_spef $::env(RESULTS_DIR)/final.spef
+    read_spef $::env(CLOCK_SPEF)
 } else {
     estimate_parasitics -placement
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a routed level's reports to zero router violations, no antenna violation and non-negative slack."""
+"""Holds a routed level's reports to zero router violations, no antenna, slew or load violation and non-negative slack."""
 import argparse
 import pathlib
 import sys
@@ -58,6 +58,14 @@ def main():
             elif "(VIOLATED)" in line:
                 nets.add(net)
         result("antenna", not nets, f"{len(nets)} nets over an antenna ratio in {antenna.name}")
+
+    # SLEW, LOAD AND FANOUT
+    electrical = reports / "final_electrical.rpt"
+    if not electrical.exists():
+        result("electrical", False, f"{electrical} missing")
+    else:
+        pins = [line.split()[0] for line in electrical.read_text().splitlines() if "(VIOLATED)" in line]
+        result("electrical", not pins, f"{len(pins)} pins over a slew, load or fanout limit in {electrical.name}")
 
     # SLACK BY CORNER
     corners = reports / "final_corners.rpt"

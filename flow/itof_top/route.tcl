@@ -36,11 +36,25 @@ global_route -end_incremental
 # Timing repair makes nets of its own, so antennas are repaired after it, on the
 # nets as they will be routed.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
+
+# SLEW AND LOAD ONCE MORE
+# Hold and antenna repair add buffers after the repair above, some at the far
+# end of nets that cross the row of lanes, and sign-off's maximum-RC extraction
+# read up to 2.5 ns of slew there. Slew and load are repaired again on the nets
+# as they now stand, and antennas after that on the new nets.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+check_placement
+global_route -end_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
 check_antennas -report_file $::env(REPORTS_DIR)/route_antenna_global.rpt
 
 estimate_parasitics -global_routing
 report_stage global_route
 report_corners global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/global_route_electrical.rpt
 
 # Detailed routing takes most of the run, so it starts only where global
 # routing left timing within 5% of the period.

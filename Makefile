@@ -32,13 +32,14 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
 COMMON_TCL = $(wildcard flow/common/*.tcl)
 
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
-TOP_STAGES = floorplan scan pdn global_place stitch place cts route eco
+TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco hold_eco eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 lane_env = DESIGN_NAME=fit_lane RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
            LIB_FILES=$(SLOW_LIB) FAST_LIB_FILES=$(FAST_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= ADDITIONAL_FAST_LIBS= \
            FILL_RULES=$(LANE_FILL) $(call level_dirs,fit_lane)
-top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" HOLE_PATCHES=$(TOP)/results/route_holes.txt SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
+top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" HOLE_PATCHES=$(TOP)/results/route_holes.txt ECO_SPEF=$(TOP)/results/route_ss_100C_1v60.spef \
+          ECO_SLOW_SPEF=$(TOP)/results/clock_eco_ss_100C_1v60.spef ECO_FAST_SPEF=$(TOP)/results/clock_eco_ff_n40C_1v95.spef SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
           LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS="$(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
           ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ss_100C_1v60.lib" FAST_LIB_FILES=$(FAST_LIB) \
           ADDITIONAL_FAST_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ff_n40C_1v95.lib" \
@@ -171,6 +172,18 @@ $(foreach corner,$(CORNERS),$(eval $(call extraction,fit_lane,$(corner),)))
 $(foreach corner,$(CORNERS),$(eval $(call extraction,itof_top,$(corner),$(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF))))
 spef = $(BUILD)/$(1)/results/final_$(2).spef
 
+# The top's routed tree is balanced again, and hold repaired after that, each
+# on the extraction of the checkpoint before: $(call eco_extraction,CHECKPOINT,CORNER)
+define eco_extraction
+$(TOP)/results/$(1)_$(2).spef: $(TOP)/results/$(1).odb flow/common/extract.tcl $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)
+	env LAYOUT_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" LAYOUT_DEF=$(TOP)/results/$(1).def \
+	    EXTRACT_RULES=$(RCX_RULES).$(rc_$(2)).calibre SPEF_OUT=$$@ openroad -exit -no_splash flow/common/extract.tcl \
+	    > $(TOP)/logs/extract_$(1)_$(2).log 2>&1 || (tail -20 $(TOP)/logs/extract_$(1)_$(2).log; exit 1)
+endef
+$(eval $(call eco_extraction,route,ss_100C_1v60))
+$(eval $(call eco_extraction,clock_eco,ss_100C_1v60))
+$(eval $(call eco_extraction,clock_eco,ff_n40C_1v95))
+
 # ROUTED REPORTS
 # Slack, latency and electrical reports of each level's final database, the
 # slow corner on its maximum RC and the fast one on its minimum.
@@ -213,13 +226,16 @@ top_input_stitch = $(TOP)/results/global_place.odb
 top_input_place = $(TOP)/results/stitch.odb
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
-top_input_eco = $(TOP)/results/route.odb $(TOP)/results/route_holes.txt
+top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef
+top_input_hold_eco = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef \
+                     $(TOP)/results/clock_eco_ff_n40C_1v95.spef
+top_input_eco = $(TOP)/results/hold_eco.odb $(TOP)/results/route_holes.txt
 
 # HOLES
 # The router can close a loop of one net around a gap under the layer's least
 # hole area. The gaps are found in the routed DEF and filled by the eco stage.
-$(TOP)/results/route_holes.txt: $(TOP)/results/route.odb flow/common/hole_patches.py $(STREAM_TECH)
-	klayout -zz -r flow/common/hole_patches.py -rd design=itof_top -rd def_file=$(TOP)/results/route.def \
+$(TOP)/results/route_holes.txt: $(TOP)/results/hold_eco.odb flow/common/hole_patches.py $(STREAM_TECH)
+	klayout -zz -r flow/common/hole_patches.py -rd design=itof_top -rd def_file=$(TOP)/results/hold_eco.def \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
 	    -rd tech=$(STREAM_TECH) -rd out=$@ > $(TOP)/logs/holes.log 2>&1 || (tail -20 $(TOP)/logs/holes.log; exit 1)
 
@@ -508,12 +524,15 @@ budget-table: $(call flat_inputs,ss_100C_1v60) scripts/budget_table.tcl $(LANE_S
 .PHONY: flat-timing flat-timing-bad budget-table
 
 # SIGN-OFF
-# Every level from the sources to its GDS, the sign-off command on each, and
-# the project's own checks. The lane goes first, since the top's run needs the
-# lane's own pass on the same GDS.
+# Every level from the sources to its GDS, the sign-off command on each with
+# the release bars, and the project's own checks. The lane goes first, since
+# the top's run needs the lane's own pass on the same GDS.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff: lane top
-	signoff run signoff/fit_lane.toml
-	signoff run signoff/itof_top.toml
-	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes
+	signoff run signoff/fit_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	signoff run signoff/itof_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check
 	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table
+include handoff.mk

@@ -37,27 +37,29 @@ def main():
             failures += 1
         print(f"{state:5} {name:16} {text}")
 
-    # ROUTER VIOLATIONS
-    drc = reports / "route_drc.rpt"
-    if not drc.exists():
-        result("router_drc", False, f"{drc} missing")
-    else:
-        markers = [line for line in drc.read_text().splitlines() if line.strip()]
-        result("router_drc", not markers, f"{len(markers)} lines in {drc.name}")
-
-    # ANTENNAS
-    antenna = reports / "route_antenna.rpt"
-    if not antenna.exists():
-        result("antenna", False, f"{antenna} missing")
-    else:
-        nets = set()
-        net = None
-        for line in antenna.read_text().splitlines():
-            if line.startswith("Net: "):
-                net = line.split()[1]
-            elif "(VIOLATED)" in line:
-                nets.add(net)
-        result("antenna", not nets, f"{len(nets)} nets over an antenna ratio in {antenna.name}")
+    # ROUTER VIOLATIONS AND ANTENNAS
+    # The route stage's reports must exist, and each eco that routes again
+    # leaves reports of its own, which are held to the same rule.
+    stages = ["route"] + sorted(path.name[:-len("_drc.rpt")] for path in reports.glob("*_eco_drc.rpt"))
+    for stage in stages:
+        drc = reports / f"{stage}_drc.rpt"
+        if not drc.exists():
+            result(f"{stage}_drc", False, f"{drc} missing")
+        else:
+            markers = [line for line in drc.read_text().splitlines() if line.strip()]
+            result(f"{stage}_drc", not markers, f"{len(markers)} lines in {drc.name}")
+        antenna = reports / f"{stage}_antenna.rpt"
+        if not antenna.exists():
+            result(f"{stage}_antenna", False, f"{antenna} missing")
+        else:
+            nets = set()
+            net = None
+            for line in antenna.read_text().splitlines():
+                if line.startswith("Net: "):
+                    net = line.split()[1]
+                elif "(VIOLATED)" in line:
+                    nets.add(net)
+            result(f"{stage}_antenna", not nets, f"{len(nets)} nets over an antenna ratio in {antenna.name}")
 
     # SLEW, LOAD AND FANOUT
     electrical = reports / "final_electrical.rpt"

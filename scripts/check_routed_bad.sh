@@ -1,6 +1,7 @@
 #!/bin/bash
 # Passes only if the routed-level check fails on each of three damaged report sets:
-# a router violation, an antenna violation, a slew violation and a negative slack.
+# a router violation in the route stage and in an eco, an antenna violation, a slew
+# violation and a negative slack.
 folder=$(mktemp -d)
 trap 'rm -rf "$folder"' EXIT
 good_corners='corner   check      worst       tns\nslow     setup      0.120     0.000\nslow     hold       0.300     0.000\nfast     setup      1.900     0.000\nfast     hold       0.070     0.000\n'
@@ -9,8 +10,12 @@ slew_line='max slew\n\nPin                                    Limit    Slew   Sl
 antenna_line='Net: net1\n  Pin:   buffer1/A (sky130_fd_sc_hd__buf_4)\n    Layer: met5\n      Partial area ratio: 20023.56\n      Required ratio: 3872.32 (Side area) (VIOLATED)\n'
 
 damage() {
-    local name=$1 corners=$2 drc=$3 antenna=$4 electrical=$5
+    local name=$1 corners=$2 drc=$3 antenna=$4 electrical=$5 eco_drc=$6
     mkdir -p "$folder/$name"
+    if [ -n "$eco_drc" ]; then
+        printf "$eco_drc" > "$folder/$name/hold_eco_drc.rpt"
+        : > "$folder/$name/hold_eco_antenna.rpt"
+    fi
     printf "$corners" > "$folder/$name/final_corners.rpt"
     printf "$drc" > "$folder/$name/route_drc.rpt"
     printf "$antenna" > "$folder/$name/route_antenna.rpt"
@@ -33,4 +38,5 @@ damage router "$good_corners" 'met2 spacing marker\n' '' ''
 damage antenna "$good_corners" '' "$antenna_line" ''
 damage electrical "$good_corners" '' '' "$slew_line"
 damage slack "$bad_corners" '' '' ''
+damage eco "$good_corners" '' '' '' 'met1 short marker\n'
 echo "the check failed on every damaged report set, as it must"

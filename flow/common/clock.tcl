@@ -162,7 +162,9 @@ proc tap_sinks {taps block_view} {
 }
 
 proc tap_arrivals {sinks parasitics} {
-    estimate_parasitics -$parasitics
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics -$parasitics
+    }
     set result [dict create]
     dict for {tap entries} $sinks {
         set sum 0.0

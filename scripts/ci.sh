@@ -70,6 +70,10 @@ signoff_step top-early signoff/itof_top.toml --early "$build/itof_top/results/pl
 step flow-top make BUILD="$build" top
 step routed-top python3 scripts/check_routed.py --level itof_top --reports "$build/itof_top/reports"
 
+# HAND-OFF VIEWS
+step handoff-check make BUILD="$build" handoff-check
+step handoff-check-bad make BUILD="$build" handoff-check-bad
+
 # NETLISTS
 step equiv-lane make BUILD="$build" equiv-lane
 step equiv-top make BUILD="$build" equiv-top

@@ -74,7 +74,7 @@
       "+test=clkreset +seed=6",
       "+test=reset_lengths +seed=7",
       "+test=reset_sweep +seed=8",
-      "+test=template2 +seed=9",
+      "+test=template2,harmonic +seed=9",
       "+test=burst,commit_one +seed=10",
       "+test=drain,restart +seed=11"
     ]

@@ -723,6 +723,81 @@ Known limits
   about 20 cycles, limit a lane to one job in about 10 cycles instead of 8, so
   E = 4 would need a third staging entry.
 
+Mutants that no port shows
+--------------------------
+
+Seven mutants of the sign-off's draw survive the testbench, because no input
+sequence at the ports makes them visible. Each stays listed as a survivor,
+since the sign-off's own prover does not decide them: at the top it cannot
+model the memory cells, and at the lane it stops at its limits on 95 and 107
+and cuts the clock gate out for 14. Every one of them was also applied by
+hand to a copy of the RTL, in all four lanes where it sits in a lane, and all
+twelve testbench runs still pass on each copy. The reasons follow.
+
+**Top 26**, commit pass, row compare at S_NORM (u_lane1.u_commit.row).
+
+The mutant takes S_NORM out of the states in which the commit sequencer holds ``row``, so ``row`` is
+cleared in every S_NORM cycle. ``row`` is already 0 there. It counts the eight entries of a column in
+each of the passes OP_VV, OP_VS and OP_SS and wraps from 7 to 0 in the S_TAKE that ends each pass.
+Only those three passes change it, and S_NORM is entered from the S_TAKE of OP_DET_SUB, after
+OP_SS_SUB, OP_DET and OP_DET_SUB, none of which writes ``row``. S_STORE clears it again at the end of
+the column. The mutant therefore writes 0 over 0, and the pass and every column constant are
+unchanged.
+
+**Top 96**, read address of calibration macro 7 (u_dispatch.u_store.g_macro[7].read_address).
+
+The mutant loads the read address of macro 7 (buffer 1, odd pixels, high half) at every edge that
+does not select the macro, and holds it at the edge that does. The macro samples ``addr1`` only at the
+edge after a select, so only the address left by a select edge counts. A select edge issues an odd
+pixel 2n+1 of buffer 1. ``deal_pixel`` changes only at an issue (by one, or to 0 after the last pixel
+of a row) and at the start of a run (to 0), and a run never starts while a sample waits. The edge
+before the select therefore saw ``deal_pixel`` at 2n (pixel 2n issued) or 2n+1 (no issue), and it did
+not select macro 7, because the next pixel after an odd one is never odd. The mutant holds n, the
+same address that the design loads. It changes ``addr1`` only while ``csb1`` is high, which the memory
+ignores.
+
+**Top 99 and lane 95**, finish calibration registers (u_finish.cosine_weight, u_finish.pixel).
+
+Top 99 loads the cosine weight of the finish in every cycle, and lane 95 loads the pixel index in
+every cycle without ``fin_load``, and holds it in the ``fin_load`` cycle. Both registers are read only in
+the first finish step, two cycles after ``fin_load``. ``fin_load`` comes in the first cycle of a 4-cycle
+slot, in which ``back_index`` names the retiring context for all four cycles. The next job is taken
+into that context in the second cycle of the slot and is written at its end. In the cycle after
+``fin_load``, ``finish_cal`` and ``finish_pixel`` therefore still give the retiring pixel's calibration
+and index, so both mutants load the same values that the design loaded one cycle earlier, and those
+values are the ones read in the first step. A later load comes after the read.
+
+**Top 4**, intake stage_valid without reset (u_lane2.u_intake.stage_valid).
+
+``stage_valid`` feeds only ``take``, which also needs ``back_active``. While ``rst_n`` is low the loop
+counter is 0, at which ``back_active`` is low, so ``take`` is 0 from the assertion on. At the first
+``clk`` edge of the reset the flop loads ``finished_next[read_pointer_next]``, and ``finished``,
+``read_pointer``, the intake pipeline and ``job_ready`` are all in reset, so it loads 0. From then on it
+follows the same values as the design. The interface, section Resets, requires both clocks to run
+while a reset is asserted, and ``rst_n`` lasts at least 20 ``clk`` cycles, so that edge always comes.
+
+**Lane 107**, divider step counter, bit 1 inverted (u_harmonic.divide_step).
+
+The counter is read in two places: the increment and the compare with 13 that ends STATE_DIVIDE.
+With bit 1 of its output inverted, the value read in each DIVIDE cycle runs 2, 1, 0, 3, 6, 5, 4, 7,
+10, 9, 8, 11, 14, 13, so the state still ends after exactly 14 cycles. The quotient shifts in every
+DIVIDE cycle whatever the counter holds, so the quotient, ``tpl_gain`` and the timing of
+``harmonic_busy`` are unchanged. The counter is reloaded with 0 on every entry to the divide.
+
+**Lane 14**, result entry 0 clocked on the falling edge (u_result.g_entry[0].u_gate).
+
+With ``clk`` inverted at its gate, result entry 0 is written at the falling edge in the middle of the
+cycle, half a cycle before the design writes it. It takes the same word, because the finish outputs
+and the gate enable are held from a rising edge to the next, and every input of the lane settles
+well before the falling edge. Between that falling edge and the next rising edge, no flop samples
+the entry. The entry is read only into the output register, at a rising edge with ``from_store``
+and ``read_pointer`` = 0. A write to entry 0 and that read in the same cycle need ``write_pointer`` =
+``read_pointer`` with entries stored, so the store would have to hold all seven entries, with the
+output register full as well. That is all eight reservations, so no result can be pushed. The
+mutant therefore moves only the time at which the entry changes, which a simulation without
+delays cannot observe at an output. Static timing would see it, because the entry's flops would be
+timed from the falling edge.
+
 RTL freeze
 ----------
 

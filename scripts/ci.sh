@@ -55,7 +55,7 @@ signoff_step top-function signoff/itof_top.toml --only lock,design,bench,coverag
 
 # MODEL
 step model-fit-error python3 model/fit_error.py
-step model-vectors sh -c 'python3 model/cases.py && python3 model/cases_second.py && python3 model/cases_commit.py && git diff --exit-code --stat -- tests/cases'
+step model-vectors sh -c 'python3 model/cases.py && python3 model/cases_second.py && python3 model/cases_commit.py && python3 model/cases_harmonic.py && git diff --exit-code --stat -- tests/cases'
 
 # FLOW AT FULL SIZE
 # Both levels go to their GDS, with no router violation and no negative slack.

@@ -120,7 +120,8 @@ module itof_tb;
   // VECTORS
   // Each set is a template and its pixels. The drivers and checks use the active set.
   // Sets 2 to 5 are the template steps: the pixels of each step with the table before it, then after it.
-  localparam int SETS = 6;
+  // Sets 6 and 7 are the templates at the edges of the first-harmonic unit.
+  localparam int SETS = 8;
   localparam int STEP_PIXELS = 48;
 
   logic [191:0] pixel_vectors [0:MAX_VECTORS-1];   // {samples, cal, res_phase, res_amplitude}
@@ -136,19 +137,35 @@ module itof_tb;
     logic [191:0] pixels [0:MAX_VECTORS-1];
     logic [31:0]  words [0:63];
     int           step_total;
+    int           file_sets [4] = '{0, 1, 6, 7};
 
-    for (int set = 0; set < 2; set++) begin
+    foreach (file_sets[f]) begin
+      int set;
+
+      set = file_sets[f];
       for (int n = 0; n < MAX_VECTORS; n++)
         pixels[n] = '1;
       for (int n = 0; n < 64; n++)
         words[n] = 'x;
-      if (set == 0) begin
-        $readmemh("tests/cases/pixels.hex", pixels);
-        $readmemh("tests/cases/template.hex", words);
-      end else begin
-        $readmemh("tests/cases/pixels2.hex", pixels);
-        $readmemh("tests/cases/template2.hex", words);
-      end
+      case (set)
+        0: begin
+          $readmemh("tests/cases/pixels.hex", pixels);
+          $readmemh("tests/cases/template.hex", words);
+        end
+        1: begin
+          $readmemh("tests/cases/pixels2.hex", pixels);
+          $readmemh("tests/cases/template2.hex", words);
+        end
+        6: begin
+          $readmemh("tests/cases/pixels3.hex", pixels);
+          $readmemh("tests/cases/template3.hex", words);
+        end
+        7: begin
+          $readmemh("tests/cases/pixels4.hex", pixels);
+          $readmemh("tests/cases/template4.hex", words);
+        end
+        default: ;
+      endcase
 
       // An all-ones line is taken as the end of the file.
       set_count[set] = 0;
@@ -168,7 +185,7 @@ module itof_tb;
     step_total = 0;
     while (step_total < MAX_VECTORS && pixels[step_total] !== '1)
       step_total++;
-    for (int set = 2; set < SETS; set++) begin
+    for (int set = 2; set < 6; set++) begin
       set_count[set] = step_total == 4 * STEP_PIXELS ? STEP_PIXELS : 0;
       for (int n = 0; n < STEP_PIXELS; n++)
         set_pixels[set][n] = pixels[(set - 2) * STEP_PIXELS + n];
@@ -1009,6 +1026,18 @@ module itof_tb;
     set_traffic(0, 0, 100);
     set_stalls(600, 350);
     run_rows(640, 2, 2, 16'hE0E1, 16'h1F1E);
+  endtask
+
+  // Each template's pixels change with one step of tpl_gain (set 6) or three units of tpl_phase (set 7).
+  // A scale of 0xFFFF shows every phase bit in the distance.
+  task automatic test_harmonic();
+    bring_up(2.0 * reset_min_ns, 1'b0);
+    set_traffic(0, 0, 100);
+    for (int set = 6; set < SETS; set++) begin
+      use_vectors(set);
+      load_template();
+      run_rows(32, 1, 1, 16'hFFFF, 16'hFFFF);
+    end
   endtask
 
   // Short rows, then the rate at one and two pixels a row.
@@ -1863,6 +1892,7 @@ module itof_tb;
         "reset_lengths": test_reset_lengths();
         "reset_sweep":   test_reset_sweep();
         "template2":     test_template2();
+        "harmonic":      test_harmonic();
         "burst":         test_burst();
         "drain":         test_drain();
         "restart":       test_restart();

@@ -59,6 +59,9 @@ constants=$(printf "%s, " ${EQUIV_CONSTANTS:-} | sed 's/=/: /g')
         echo "constants: {${constants%, }}"
     fi
     echo "clock_gates: as_enables"
+    if [ -n "${EQUIV_SETTLE_TICKS:-}" ]; then
+        echo "settle_ticks: $EQUIV_SETTLE_TICKS"
+    fi
     echo "hints: ['$results/synth_stages', '$results/synth_hints']"
     echo "threads: ${THREADS:-4}"
     echo "budget_wall_s: $EQUIV_BUDGET"

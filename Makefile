@@ -32,14 +32,13 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
 COMMON_TCL = $(wildcard flow/common/*.tcl)
 
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
-TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco hold_eco eco
+TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 lane_env = DESIGN_NAME=fit_lane RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
            LIB_FILES=$(SLOW_LIB) FAST_LIB_FILES=$(FAST_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= ADDITIONAL_FAST_LIBS= \
            FILL_RULES=$(LANE_FILL) $(call level_dirs,fit_lane)
-top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" HOLE_PATCHES=$(TOP)/results/route_holes.txt ECO_SPEF=$(TOP)/results/route_ss_100C_1v60.spef \
-          ECO_SLOW_SPEF=$(TOP)/results/clock_eco_ss_100C_1v60.spef ECO_FAST_SPEF=$(TOP)/results/clock_eco_ff_n40C_1v95.spef SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
+top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" HOLE_PATCHES=$(TOP)/results/route_holes.txt SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
           LIB_FILES=$(SLOW_LIB) ADDITIONAL_LEFS="$(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
           ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ss_100C_1v60.lib" FAST_LIB_FILES=$(FAST_LIB) \
           ADDITIONAL_FAST_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_ff_n40C_1v95.lib" \
@@ -182,7 +181,8 @@ $(TOP)/results/$(1)_$(2).spef: $(TOP)/results/$(1).odb flow/common/extract.tcl $
 endef
 $(eval $(call eco_extraction,route,ss_100C_1v60))
 $(eval $(call eco_extraction,clock_eco,ss_100C_1v60))
-$(eval $(call eco_extraction,clock_eco,ff_n40C_1v95))
+$(eval $(call eco_extraction,clock_eco2,ss_100C_1v60))
+$(eval $(call eco_extraction,clock_eco2,ff_n40C_1v95))
 
 # ROUTED REPORTS
 # Slack, latency and electrical reports of each level's final database, the
@@ -226,9 +226,10 @@ top_input_stitch = $(TOP)/results/global_place.odb
 top_input_place = $(TOP)/results/stitch.odb
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
-top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef
-top_input_hold_eco = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef \
-                     $(TOP)/results/clock_eco_ff_n40C_1v95.spef
+top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl
+top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl
+top_input_hold_eco = $(TOP)/results/clock_eco2.odb $(TOP)/results/clock_eco2_ss_100C_1v60.spef \
+                     $(TOP)/results/clock_eco2_ff_n40C_1v95.spef
 top_input_eco = $(TOP)/results/hold_eco.odb $(TOP)/results/route_holes.txt
 
 # HOLES
@@ -326,8 +327,11 @@ clean-top:
 EQUIV_CONSTANTS = scan_en=0 test_mode=0
 EQUIV_REMOVED_PORTS = scan_out
 export EQUIV_CONSTANTS EQUIV_REMOVED_PORTS
+# The lane's tree copies each clock gate beside every leaf, and a copy's latch
+# may power up apart from the gate's, so the lane's outputs are compared from
+# the second clock edge on.
 lane_equiv_env = $(lane_env) RTL_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(LANE_PARAMETERS)" \
-                 EQUIV_LIBS=$(SLOW_LIB) EQUIV_CLOCKS=clk
+                 EQUIV_LIBS=$(SLOW_LIB) EQUIV_CLOCKS=clk EQUIV_SETTLE_TICKS=2
 top_equiv_env = $(top_env) RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=fit_lane SYNTH_PARAMETERS= \
                 EQUIV_LIBS="$(SLOW_LIB) $(abspath $(SRAM_LIB))" EQUIV_CLOCKS="clk pclk"
 
@@ -451,10 +455,11 @@ lane-probes-bad: $(SRAM_MODEL)
 # newest checkpoint. Run with -k to see every session when one fails.
 FLAT = $(BUILD)/flat
 FLAT_MODES = func shift
-FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+FLAT_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 flat_sdc_func = constraints/itof_top_func.sdc
 flat_sdc_shift = constraints/itof_top_shift.sdc
 flat_libs_ss_100C_1v60 = $(SLOW_LIB) $(SRAM_LIB)
+flat_libs_tt_025C_1v80 = $(TYPICAL_LIB) $(SRAM_LIB)
 flat_libs_ff_n40C_1v95 = $(FAST_LIB) $(SRAM_LIB)
 
 # Each corner reads both levels' extraction at that corner's rule set.

@@ -76,6 +76,24 @@ if {[llength $missing] || ![llength $arrivals]} {
         [expr {[lindex $flops end] - [lindex $flops 0]}] [lindex $flops 0] [lindex $flops end]]
 }
 
+# PCLK INSERTION
+# Given for the integration notes, the cap being judged on clk alone.
+set pclk_arrivals {}
+foreach pin [all_registers -clock pclk -edge_triggered -clock_pins] {
+    set arrival [clock_arrival $pin pclk]
+    if {$arrival ne ""} {
+        lappend pclk_arrivals $arrival
+    }
+}
+if {![llength $pclk_arrivals]} {
+    puts "flat $mode $corner: FAIL, no pclk arrival at any register"
+    incr failures
+} else {
+    set pclk_arrivals [lsort -real $pclk_arrivals]
+    puts [format "flat %s %s: pclk reaches %d flops, %.3f to %.3f ns" $mode $corner [llength $pclk_arrivals] \
+        [lindex $pclk_arrivals 0] [lindex $pclk_arrivals end]]
+}
+
 # STREAM PORT REFERENCE
 # The neighbours launch and capture the streams through a tree as deep as this
 # block's, so every stream budget must count from the clock's arrival at the

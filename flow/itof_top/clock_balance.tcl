@@ -1,4 +1,3 @@
-set checkpoint route
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
@@ -13,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The taps were balanced on placement estimates, and the routed tree at the
 # slow corner's maximum RC spread their mean arrivals over 0.58 ns. Each tap is
 # measured again on the routed database's own extraction at that corner.
-read_spef $::env(ECO_SPEF)
+read_spef $::env(RESULTS_DIR)/${checkpoint}_ss_100C_1v60.spef
 set_propagated_clock [all_clocks]
 set taps {}
 foreach inst [$block getInsts] {
@@ -71,8 +70,9 @@ utl::report [format "taps: %d, mean arrivals %.3f to %.3f ns, target %.3f ns, bu
     [llength $taps] [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target $step]
 
 # EDITS
-# A removed buffer's loads join its input net. A new buffer goes in front of
-# the tap, beside it.
+# A late tap loses its longest delay buffers first, a removed buffer's loads
+# joining its input net, and any tap still early gains small buffers in front
+# of it, beside it.
 remove_fillers
 global_route -start_incremental
 set touched {}
@@ -81,8 +81,8 @@ set added 0
 foreach tap $taps {
     set arrival [dict get $arrivals $tap]
     foreach entry [lsort -real -decreasing -index 1 $chains($tap)] {
+        if {$arrival <= $target + $step / 2} break
         lassign $entry buffer delay
-        if {$arrival - $delay < $target - $step / 2} continue
         set input [[$buffer findITerm A] getNet]
         set output [[$buffer findITerm X] getNet]
         foreach pin [$output getITerms] {
@@ -156,13 +156,13 @@ foreach fill [$block getFills] {
 detailed_route \
     -bottom_routing_layer met1 \
     -top_routing_layer met5 \
-    -output_drc $::env(REPORTS_DIR)/clock_eco_drc.rpt \
+    -output_drc $::env(REPORTS_DIR)/${eco_result}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/clock_eco_antenna.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_result}_antenna.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 density_fill -rules $::env(FILL_RULES)
 global_connect
 check_placement
 
-save_checkpoint clock_eco
+save_checkpoint $eco_result

@@ -1,4 +1,4 @@
-set checkpoint clock_eco
+set checkpoint clock_eco2
 set corners {slow fast}
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
@@ -54,15 +54,19 @@ proc routed_repair {command} {
 # The rebalanced tree moves the clock under paths that were repaired for hold
 # at global route, so hold is repaired again on the routed database's own
 # extraction, maximum RC at the slow corner and minimum at the fast one.
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
+read_spef -corner slow $::env(RESULTS_DIR)/${checkpoint}_ss_100C_1v60.spef
+read_spef -corner fast $::env(RESULTS_DIR)/${checkpoint}_ff_n40C_1v95.spef
 set_propagated_clock [all_clocks]
 report_corners hold_eco_before
 
-# HOLD, THEN SLEW AND LOAD
-# The hold buffers' own nets are not extracted yet, so slew and load are
-# checked on the router's estimate once they stand.
+# SLEW AND LOAD, HOLD, THEN SLEW AND LOAD AGAIN
+# Routed nets can come out over their slew or load limit where global route
+# read them within it, so these are repaired first on the extraction. The
+# hold buffers' own nets are not extracted yet, so slew and load are checked
+# on the router's estimate once they stand.
 remove_fillers
+set changed [routed_repair {repair_design -slew_margin 10 -cap_margin 10}]
+utl::report "slew and load repair on the extraction: $changed cells added or resized"
 set changed [routed_repair {repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning}]
 utl::report "hold repair: $changed cells added or resized"
 estimate_parasitics -global_routing

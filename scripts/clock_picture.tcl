@@ -1,0 +1,22 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_def $::env(LAYOUT_DEF)
+
+# UPPER TREE
+# Only the nets of the root, the trunk inverters and the feeds keep their
+# wires in the picture (not in the layout), since the short nets at the
+# gates and leaves would cover them.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [regexp {^clk_(root|trunk_[0-9]+|feed_[0-9]+)_net$} [$net getName]]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# VIEW
+save_image -width 1200 \
+    -display_option {Nets/* false} \
+    -display_option {Nets/Clock true} \
+    -display_option {Instances/* false} \
+    -display_option {Layers/* true} \
+    $::env(PICTURE)

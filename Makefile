@@ -32,7 +32,7 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
 COMMON_TCL = $(wildcard flow/common/*.tcl)
 
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
-TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco eco
+TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco drv_eco eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 lane_env = DESIGN_NAME=fit_lane RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
@@ -183,6 +183,8 @@ $(eval $(call eco_extraction,route,ss_100C_1v60))
 $(eval $(call eco_extraction,clock_eco,ss_100C_1v60))
 $(eval $(call eco_extraction,clock_eco2,ss_100C_1v60))
 $(eval $(call eco_extraction,clock_eco2,ff_n40C_1v95))
+$(eval $(call eco_extraction,hold_eco,ss_100C_1v60))
+$(eval $(call eco_extraction,hold_eco,ff_n40C_1v95))
 
 # ROUTED REPORTS
 # Slack, latency and electrical reports of each level's final database, the
@@ -226,17 +228,21 @@ top_input_stitch = $(TOP)/results/global_place.odb
 top_input_place = $(TOP)/results/stitch.odb
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
-top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl
-top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl
+ECO_TCL = flow/itof_top/eco_common.tcl
+top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl $(ECO_TCL)
+top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl \
+                       $(ECO_TCL)
 top_input_hold_eco = $(TOP)/results/clock_eco2.odb $(TOP)/results/clock_eco2_ss_100C_1v60.spef \
-                     $(TOP)/results/clock_eco2_ff_n40C_1v95.spef
-top_input_eco = $(TOP)/results/hold_eco.odb $(TOP)/results/route_holes.txt
+                     $(TOP)/results/clock_eco2_ff_n40C_1v95.spef $(ECO_TCL)
+top_input_drv_eco = $(TOP)/results/hold_eco.odb $(TOP)/results/hold_eco_ss_100C_1v60.spef \
+                    $(TOP)/results/hold_eco_ff_n40C_1v95.spef $(ECO_TCL)
+top_input_eco = $(TOP)/results/drv_eco.odb $(TOP)/results/route_holes.txt
 
 # HOLES
 # The router can close a loop of one net around a gap under the layer's least
 # hole area. The gaps are found in the routed DEF and filled by the eco stage.
-$(TOP)/results/route_holes.txt: $(TOP)/results/hold_eco.odb flow/common/hole_patches.py $(STREAM_TECH)
-	klayout -zz -r flow/common/hole_patches.py -rd design=itof_top -rd def_file=$(TOP)/results/hold_eco.def \
+$(TOP)/results/route_holes.txt: $(TOP)/results/drv_eco.odb flow/common/hole_patches.py $(STREAM_TECH)
+	klayout -zz -r flow/common/hole_patches.py -rd design=itof_top -rd def_file=$(TOP)/results/drv_eco.def \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_ANTENNA_LEF) $(LANE_ANTENNA_LEF)" \
 	    -rd tech=$(STREAM_TECH) -rd out=$@ > $(TOP)/logs/holes.log 2>&1 || (tail -20 $(TOP)/logs/holes.log; exit 1)
 

@@ -95,6 +95,11 @@ if {$mode eq "layout"} {
     # the launching register's clock, since timing through the lane's view
     # alone lets the reset tree spend the lane's own share.
     set_max_delay 5.2 -ignore_clock_latency -from [all_registers -clock clk] -to [get_pins u_lane*/rst_n]
+    # The job and template buses are held to their budget of 6.5 ns the same
+    # way. With the lanes' own tree at 1.8 ns the view's setup arcs let the bus
+    # into u_lane3 take 6.72 ns.
+    set_max_delay 6.2 -ignore_clock_latency -from [all_registers -clock clk] \
+        -to [get_pins -filter "direction == input" {u_lane*/job_* u_lane*/tpl_*}]
     set_input_delay {*}$core -max 3.0 [get_ports scan_en]
     # scan_en also reaches the scan enables of the pclk registers. That branch
     # is timed from pclk, because the clk port delay carries the clk tree's

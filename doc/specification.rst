@@ -612,6 +612,33 @@ lane's own insertion, about 5.0 ns, so that the skew within ``clk`` across both
 levels stays under 0.6 ns. Clock gates are ``itof_clock_gate`` cells, each
 with its test enable on ``scan_en``.
 
+Inside a lane the tree is designed from the floorplan. An inverter root
+beside the clock pin drives a trunk down the middle to four inverters at the
+centre, which feed 130 groups of gates over wires of their own. Each clock
+gate's registers spread over 300 to 700 um, since the placer keeps each bit
+beside its datapath, so the gate is copied beside every leaf of up to 32
+registers within 150 um. A copy shares the gate's enable and test enable.
+Leaves and gates are balanced by their size and small delay buffers.
+
+The skew within ``clk`` is split between the levels like the insertion. The
+lane's tree cannot close the last 0.05 to 0.15 ns of an early leaf of 25
+registers or more, because a smaller size breaks the 0.2 ns clock slew and the
+smallest delay cell adds about 0.18 ns, and routing scatters each register by
+up to about 0.05 ns against the placement estimate that the balancing uses.
+The best of three designs spreads the lane's registers over 0.170 ns at ss
+(run record 09), so we give the lane 0.18 ns and the top the other 0.42 ns.
+The top's taps are balanced once on placement estimates and then twice more
+on the routed database's own extraction, since the routed tree at maximum RC
+moved them by up to 0.55 ns.
+
+============================================  ============
+skew within ``clk``                           budget (ns)
+============================================  ============
+inside a lane                                 0.18
+top leaves, SRAMs and lane pins               0.42
+total                                         0.6
+============================================  ============
+
 Port budgets
 ------------
 

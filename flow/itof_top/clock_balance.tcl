@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/itof_top/eco_common.tcl
 run_hook clock_eco
 
 set_routing_layers -signal met1-met5 -clock met3-met5
@@ -148,21 +149,6 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental
 
 # ECO ROUTE
-# Metal fill is taken out and put back, so that it does not stand in the way
-# of the new wires.
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
-detailed_route \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met5 \
-    -output_drc $::env(REPORTS_DIR)/${eco_result}_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/${eco_result}_antenna.rpt
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-density_fill -rules $::env(FILL_RULES)
-global_connect
-check_placement
+eco_route $eco_result
 
 save_checkpoint $eco_result

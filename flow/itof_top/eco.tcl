@@ -1,4 +1,4 @@
-set checkpoint hold_eco
+set checkpoint drv_eco
 set corners {slow fast}
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl

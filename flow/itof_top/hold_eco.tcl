@@ -2,53 +2,12 @@ set checkpoint clock_eco2
 set corners {slow fast}
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/itof_top/eco_common.tcl
 run_hook hold_eco
 
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
-
-# Runs a repair on the routed database. Only the cells that it adds or resizes
-# may move while they are legalized, since a moved cell would leave its routed
-# wires behind, and the wires of every net on them are taken out for the
-# router. Returns the number of such cells.
-proc routed_repair {command} {
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [$inst getMaster]
-    }
-    global_route -start_incremental
-    uplevel #0 $command
-    set changed {}
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            lappend changed $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-    foreach inst $changed {
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    return [llength $changed]
-}
 
 # ROUTED TIMING
 # The rebalanced tree moves the clock under paths that were repaired for hold
@@ -63,7 +22,8 @@ report_corners hold_eco_before
 # Routed nets can come out over their slew or load limit where global route
 # read them within it, so these are repaired first on the extraction. The
 # hold buffers' own nets are not extracted yet, so slew and load are checked
-# on the router's estimate once they stand.
+# on the router's estimate once they stand. The drv eco then repairs what the
+# extraction still finds.
 remove_fillers
 set changed [routed_repair {repair_design -slew_margin 10 -cap_margin 10}]
 utl::report "slew and load repair on the extraction: $changed cells added or resized"
@@ -74,21 +34,6 @@ set changed [routed_repair {repair_design -slew_margin 20 -cap_margin 20}]
 utl::report "slew and load repair: $changed cells added or resized"
 
 # ECO ROUTE
-# Metal fill is taken out and put back, so that it does not stand in the way
-# of the new wires.
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
-detailed_route \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met5 \
-    -output_drc $::env(REPORTS_DIR)/hold_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/hold_eco_antenna.rpt
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-density_fill -rules $::env(FILL_RULES)
-global_connect
-check_placement
+eco_route hold_eco
 
 save_checkpoint hold_eco

@@ -31,10 +31,20 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 08   8010ee3  both      flat, ss      +0.024   0        +0.178   \-        \-     \-           flat
 08   8010ee3  itof_top  sign-off      +0.009   0        +0.064   0         1      138,490      m4.7
 08   11adc06  itof_top  sign-off      +0.009   0        +0.064   0         0      138,490      PASS
+09   2d8dd28  both      flat, ss      +0.302   0        +0.090   \-        \-     \-           skew
+09   2d8dd28  itof_top  sign-off      +0.606   0        +0.090   \-        \-     \-           slew
+09   c7d434d  both      flat, ss      +0.302   0        +0.102   \-        \-     \-           eco
+09   d48ca59  fit_lane  sign-off      +0.243   0        +0.070   0         0      437,092      PASS
+09   d48ca59  both      flat, ss      +0.182   0        +0.114   \-        \-     \-           budget
+09   f8a0ee2  both      flat, ss      +0.240   0        +0.110   \-        \-     \-           flat
+09   f8a0ee2  itof_top  sign-off      +0.389   0        +0.113   0         0      137,887      PASS
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
-(record 03). Records:
+(record 03). From record 09 on, every figure rests on each corner's own
+extraction. In record 09, "skew" failed flat skew at ss (0.675 ns), "slew"
+failed sign-off's electrical check (a ``--only`` run), and "budget" left the
+template bus into ``u_lane3`` over its budget. Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -43,4 +53,5 @@ The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
 - 05_lane_signoff.rst
 - 06_top_signoff.rst
 - 07_flat_timing_and_budgets.rst
-- 08_second_pass.rst (with budget_table.rst)
+- 08_second_pass.rst
+- 09_closure.rst (with budget_table.rst)

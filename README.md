@@ -11,73 +11,109 @@ sample evaluators a lane.
 
 ![routed top](runs/images/itof_top_routed.png)
 
-The routed lane is in `runs/images/fit_lane_routed.png`.
+The routed lane is in `runs/images/fit_lane_routed.png`, and its clock tree in
+`runs/images/fit_lane_clock_tree.png`.
 
 ## Status
 
-Figures below come from the builds of commits 8010ee3 (lane) and 11adc06
-(top), run record 08. Both levels are signed off: a whole `signoff run` gives
-SIGNOFF PASS for `fit_lane` and for `itof_top`, in both modes at the slow,
-typical and fast corners, with their figures in `runs/signoff.csv`. Flat
-timing across both levels is clean in both modes at ss and ff, and every lane
-port budget covers its flat arrival in all four instances. `signoff/pending`
-is empty.
+Figures below come from the builds of commit d48ca59 (lane) and f8a0ee2
+(top), run record 09, unless a row names another. Both levels are signed off:
+a whole `signoff run` gives SIGNOFF PASS for `fit_lane` and for `itof_top`, in
+both modes at the slow, typical and fast corners, each corner on its own
+extraction (maximum RC at ss, minimum at ff), with their figures in
+`runs/signoff.csv`. Flat timing across both levels is clean in both modes at
+ss, tt and ff, and every lane port budget covers its flat arrival in all four
+instances. One item is open, the lane tree's spread (below).
 
 The RTL was frozen at commit 578dd34. One change followed, at f0eafca, for a
 failing directed test (`+test=restart`); the specification lists it.
 
 ## Targets and results
 
+Estimates are marked: every figure on an SRAM path rests on the SRAMs'
+typical-only Liberty, and power and IR drop on 5 mW a SRAM, which no model
+gives.
+
 | target (the specification's) | limit | measured | record |
 |---|---|---|---|
-| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | bench `+test=workload` |
+| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 09 |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
-| lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | runs/02, 08 |
-| lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2, lane 796.72 um square | runs/02 |
-| outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | runs/04 |
-| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.144, hold +0.102 ns, 20.3 mW | runs/08 |
-| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.009, hold +0.064 ns, 180.6 mW with the lanes | runs/08 |
-| flat setup and hold, both modes, ss and ff | not negative | setup +0.024 ns (ss), hold +0.038 ns (ff) | runs/08 |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.227 ns (flat, ss) | runs/08 |
-| skew within clk across both levels | at most 0.6 ns | 0.534 ns (flat, ss) | runs/08 |
-| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | runs/budget_table.rst |
-| static IR drop, lane / top | 1.0% / 2.0% | within (sign-off ir, 5 mW a SRAM) | runs/08 |
-| mutants, all / control | 85% / 70% | 28 of 30 / 17 of 20 at both levels | CI |
-| coverage, lines / branches | 90% / 90% | 98.7% / 98.5% (top) | CI |
+| lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | 02, 09 |
+| lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2 | 02 |
+| lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 |
+| outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 09 |
+| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 09 |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.240 ns (ss), hold +0.110 ns (ff), +0.219 ns (tt) | 09 |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 09 |
+| lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 |
+| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 09 |
+| skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target) | 09 |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` |
+| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 09 |
+| static IR drop, both levels added | 3% a rail | 0.727% VDD, 0.665% VSS (estimates) | 09 |
+| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 09, CI |
+| coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 09, CI |
+
+## Hand-off
+
+`make handoff` builds the views for chip integration into `build/handoff/`,
+with a `MANIFEST` that gives each file's size, checksum and the commit it was
+built from. Nothing built is committed.
+
+- GDS of `fit_lane` and of `itof_top`, the top with the lanes' GDS merged in.
+- LEF abstracts of the lane (the partition) and of the whole block.
+- Liberty of each level at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one
+  corner a session, each on its own corner's extraction.
+- The final netlist of each level, with and without supply pins.
+- SPEF of each level at each corner (maximum RC at ss, nominal at tt, minimum
+  at ff).
+- SDC of each level, mode and corner, written from the routed database. Each
+  stands alone, with every port delay on its reference register as signed off.
+- The block's pin map by edge and layer.
+
+`make handoff-check` reads the LEF, Liberty and netlists of each level back
+together and fails on any pin that disagrees, and reads each SDC back alone.
+The flat timing reports are built whole into `build/flat/` by
+`make flat-timing`. `doc/integration.rst` is written for the chip's
+integrator.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and design review (`doc/`), with the cases of a
-  second reading (S1 to S5) and their directed runs.
+- Specification, interface, design review and integration notes (`doc/`).
 - Bit-accurate model (`model/`) and its generated vectors (`tests/cases/`).
-- RTL of both levels at full size (`rtl/`); twelve testbench runs (sixteen
+- RTL of both levels at full size (`rtl/`); twelve testbench runs (seventeen
   tests), bit-exact.
-- Constraints by mode and level (`constraints/`), with the lane's ports
-  rebudgeted once from the flat arrivals.
-- Both levels routed to GDS and signed off, the top with an eco stage that
-  fills the routed wires' gaps under the least hole area.
-- Own scripts: floorplan check, routed-level check (router markers, antennas,
-  slack), scan shift through all 20 chains, four-state reset check,
-  equivalence of each level's last netlist, flat timing with the stream port
-  reference, the budget table and the lane probes, each with its bad-input
-  test.
+- Constraints by mode and level (`constraints/`).
+- Both levels routed to GDS and signed off. The lane has a clock tree designed
+  from its floorplan. The top's routed clock taps are balanced again on their
+  own extraction by two eco stages, followed by a hold eco, a slew and load
+  eco and a patch of the routed wires' gaps under the least hole area.
+- Own scripts: floorplan check, routed-level check (router markers and
+  antennas of every routing stage, slew and load, slack), scan shift through
+  all 20 chains, four-state reset check, equivalence of each level's last
+  netlist, flat timing with the stream port reference, the budget table, the
+  lane probes and the hand-off check, each with its bad-input test.
 
-Open, with no pending row since nothing fails on them:
-- The lane's own clock tree spans 2.20 to 2.50 ns in its slow view, over its
-  2.0 ns share in the specification. The cap across both levels holds (5.23 ns
-  of 6.0).
-- The flow never loads the typical corner, so hold there rests on the
-  flow's margin; sign-off checks it.
-- The top's setup slack at sign-off is 9 ps and its flat hold at ff 38 ps:
-  closed, with little to spare.
+Open:
+- The lane's registers spread 0.170 ns at ss in its slow view, against a
+  0.15 ns target, after three designs of its tree (run record 09, listed in
+  `signoff/pending`). Leaves of 25 registers or more cannot close the last
+  0.05 to 0.15 ns within the 0.2 ns clock slew, and routing scatters each
+  register by up to 0.05 ns. The specification gives the lane 0.18 ns of the
+  0.6 ns skew within clk.
+- The designed lane tree raised the lane's power from 20.3 to 31.5 mW.
+- Seven mutant survivors change no output under any input; the
+  specification, section Mutants that no port shows, gives each reason, and
+  the sign-off's prover does not decide them.
+- The flow repairs at the slow and fast corners only; flat timing and
+  sign-off check the typical corner.
 - Not measured: current density, the density rules (not asked for).
-- Mutant survivors that no run kills and no proof has settled: a commit row
-  compare, the template harmonic's rotate condition, an SRAM read address
-  select and the finish's cosine weight load (`fit_finish.v`), which the
-  finish's timing margin may mask.
 - The lane probes (finish loads, job order, commit pass) look inside the
   design, so the sign-off bench leaves them out; `make lane-probes` runs them.
+- Limits: the locked cells figures (44,000 a lane, 40,000 at the top) are
+  twice the statement of work's estimates; nothing fails on them.
 
 ## Building and testing
 
@@ -87,12 +123,14 @@ simulation and equivalence tools named in `tools/README.rst` (with their
 versions and which one runs each step), OpenROAD, KLayout, Verilator and
 Python 3.
 
-- `make ci` runs every check that a landing must pass (the test command); it
-  takes about eight minutes on this machine.
-- `make signoff` rebuilds every level to its GDS and runs the sign-off and the own checks (outside CI).
+- `make ci` runs every check that a landing must pass (the test command).
+- `make signoff` rebuilds every level to its GDS, runs the sign-off of each
+  level with the release bars, and the own checks (scan shift, four-state
+  reset, equivalence, floorplan, lane probes, hand-off check, flat timing and
+  the budget table).
 - `make lane` and `make top` build each level to its GDS in `build/`.
-- `make check-floorplan`, `make equiv`, `make scan-shift`, `make reset-x`,
-  `make flat-timing`, `make budget-table`, `make lane-probes`, `make early`,
-  each with a `-bad` variant where it applies.
+- `make handoff`, `make check-floorplan`, `make equiv`, `make scan-shift`,
+  `make reset-x`, `make flat-timing`, `make budget-table`, `make lane-probes`,
+  `make early`, each with a `-bad` variant where it applies.
 - `signoff run signoff/fit_lane.toml`, then `signoff run signoff/itof_top.toml`,
-  run the whole sign-off (about 12 minutes each).
+  run the whole sign-off (about 11 and 12 minutes).

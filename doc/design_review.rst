@@ -250,3 +250,64 @@ since sign-off's bench may not look inside the design.
      - ``+test=commit_one`` (entry 10 and then entry 63 rewritten alone and
        committed, each bit for bit against the model's table; 36 of the 48
        pixels a step fail with stale column constants).
+
+Closure reading
+---------------
+
+A reading of both signed-off levels, as a chip team would make it before
+accepting the block, found five more cases in how they were signed off. The
+table gives the case, what was changed and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - design
+     - covered by
+   * - C1
+     - serious
+     - The lane's views, the routed reports and flat timing read one nominal
+       extraction at every corner, while sign-off extracts maximum RC at ss
+       and minimum RC at ff, about 11% apart. The top's +0.009 ns of setup and
+       the flat +0.024 ns lay inside that difference. At the corners' own
+       extraction flat skew at ss read 0.675 ns, over the 0.6 ns limit, and
+       ten pins broke their slew or load limit.
+     - Each level's routed DEF is extracted once a corner with the kit's rule
+       set for it, and the views, flat timing, the budget table and the
+       hand-off SPEF read it. Slew and load are repaired after hold and
+       antenna repair, and again on the extraction after the eco stages.
+     - Run record 09, both whole sign-off runs and flat timing at ss, tt and
+       ff; ``check_routed.py`` reads the electrical report.
+   * - C2
+     - moderate
+     - The lane's stock tree spans 2.35 to 2.62 ns in its slow view, against
+       its 2.0 ns share of the insertion cap, and its 0.27 ns spread uses
+       half of the 0.6 ns skew within ``clk``.
+     - A tree designed from the lane's floorplan, with the clock gates copied
+       beside their leaves: 1.606 to 1.776 ns. The spread of 0.170 ns misses
+       its 0.15 ns target, and the specification gives the lane 0.18 ns.
+     - Run record 09 (three designs), listed in ``signoff/pending``.
+   * - C3
+     - moderate
+     - The top's setup margin at sign-off was 9 ps and flat hold at ff 38 ps,
+       with no record of the paths behind them. The top's taps, balanced on
+       placement estimates, spread over 0.58 ns once routed.
+     - Two clock ecos balance the taps on the routed extraction, and a hold
+       eco repairs hold after them. Top setup +0.389 ns, flat hold +0.110 ns.
+     - Run record 09, worst paths of each level and flat.
+   * - C4
+     - moderate
+     - Four mutants survived at the top and five at the lane.
+     - ``+test=harmonic`` kills three. The other seven change no output, and
+       the specification gives each reason.
+     - Sign-off mutants at both levels, run record 09.
+   * - C5
+     - minor
+     - The README gave the static drop as "within", with no figure, and did
+       not mark the figures that rest on the SRAMs' estimate.
+     - Each rail's drop at each level and their sum against 3%, marked as
+       estimates.
+     - Run record 09, README.

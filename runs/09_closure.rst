@@ -84,7 +84,7 @@ load once more on the hold eco's extraction.
               delay buffers removed 32, added 59
   clock_eco2: taps: 34, mean arrivals 4.741 to 5.170 ns, target 5.170 ns
               delay buffers removed 0, added 42
-  hold_eco:   Inserted 567 hold buffers.
+  hold_eco:   hold repair: 606 cells added or resized
   drv_eco:    slew and load repair on the extraction: 4 cells added or resized
 
 Clock by group after routing, late arrivals at ss (``final_clock_groups_ss.rpt``)::

@@ -145,14 +145,14 @@ clock      corner       mean at the registers  latest, both levels (flat)
 ``clk``    tt, 1.80 V   2.730                  2.891
 ``clk``    ff, 1.95 V   1.801                  1.917
 ``pclk``   ss, 1.60 V   1.501                  1.535
-``pclk``   tt, 1.80 V   0.831                  0.880
+``pclk``   tt, 1.80 V   0.831                  0.846
 ``pclk``   ff, 1.95 V   0.557                  0.571
 =========  ===========  =====================  ==========================
 
 The mean is the reference of every port budget below. The latest figure comes
 from flat timing across both levels. Within ``clk`` the registers and SRAM
 clock pins of both levels spread over 0.381 ns at ss, 0.256 ns at tt and
-0.188 ns at ff. All figures are of run record 09.
+0.188 ns at ff. All figures are of run records 09 and 10 (release 1.0).
 
 Port budgets
 ------------

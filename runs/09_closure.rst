@@ -110,7 +110,8 @@ The worst paths
 
 Each from the sign-off reports of these builds, or from flat timing
 (``scripts/path_excerpt.py``). Launch and capture give the clock arrival at
-the two registers, or for a port at its reference register.
+the two registers, or for a port at its reference register. Flat timing's
+path report gives two decimals, its summary three (+0.243 and +0.114 ns).
 
 ::
 
@@ -141,7 +142,7 @@ What limits each margin:
   register that launches it. The lane's spread of 0.17 ns is most of that.
 - Lane hold: an input with the budget's minimum delay of 0 ns, captured 90 ps
   after its reference register. With the top's own drivers on these pins,
-  flat timing reads no hold path worse than +0.110 ns.
+  flat timing reads no hold path worse than +0.114 ns.
 - Top setup: ``result_ready`` counts from the mean arrival, and the
   collector's credit counter is clocked 0.45 ns before it, ahead of an adder
   of its own. Before the clock ecos this path's slot was held by the
@@ -161,8 +162,8 @@ lane sign-off setup / hold (ns)         +0.144 / +0.102   +0.243 / +0.070
 lane power (mW)                         20.3              31.5
 top sign-off setup / hold (ns)          +0.009 / +0.064   +0.389 / +0.113
 top power with the lanes (mW)           180.6             225.4
-flat setup, func ss (ns)                +0.024 (1)        +0.240
-flat hold, ff (ns)                      +0.038 (1)        +0.110
+flat setup, func ss (ns)                +0.024 (1)        +0.243
+flat hold, ff (ns)                      +0.038 (1)        +0.114
 flat hold, tt (ns)                      not run           +0.219
 clk insertion, flat ss / tt / ff (ns)   5.227 (1)         5.140 / 2.891 / 1.917
 clk skew, flat ss / tt / ff (ns)        0.534 (1)         0.381 / 0.256 / 0.188

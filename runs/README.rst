@@ -38,13 +38,18 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 09   d48ca59  both      flat, ss      +0.182   0        +0.114   \-        \-     \-           budget
 09   f8a0ee2  both      flat, ss      +0.240   0        +0.110   \-        \-     \-           flat
 09   f8a0ee2  itof_top  sign-off      +0.389   0        +0.113   0         0      137,887      PASS
+09   ada502a  both      sign-off      +0.243   0        +0.070   0         0      \-           record
+10   aa4c3e7  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
+10   aa4c3e7  itof_top  release       +0.389   0        +0.113   0         0      137,887      PASS
+10   aa4c3e7  both      flat, ss      +0.243   0        +0.114   \-        \-     \-           flat
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
 (record 03). From record 09 on, every figure rests on each corner's own
 extraction. In record 09, "skew" failed flat skew at ss (0.675 ns), "slew"
-failed sign-off's electrical check (a ``--only`` run), and "budget" left the
-template bus into ``u_lane3`` over its budget. Records:
+failed sign-off's electrical check (a ``--only`` run), "budget" left the
+template bus into ``u_lane3`` over its budget, and "record" is the clean
+clone's ``make signoff`` with ``--record`` (lane figures shown). Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -55,3 +60,4 @@ template bus into ``u_lane3`` over its budget. Records:
 - 07_flat_timing_and_budgets.rst
 - 08_second_pass.rst
 - 09_closure.rst (with budget_table.rst)
+- 10_release.rst

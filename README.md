@@ -16,14 +16,17 @@ The routed lane is in `runs/images/fit_lane_routed.png`, and its clock tree in
 
 ## Status
 
-Figures below come from the builds of commit d48ca59 (lane) and f8a0ee2
-(top), run record 09, unless a row names another. Both levels are signed off:
-a whole `signoff run` gives SIGNOFF PASS for `fit_lane` and for `itof_top`, in
-both modes at the slow, typical and fast corners, each corner on its own
-extraction (maximum RC at ss, minimum at ff), with their figures in
-`runs/signoff.csv`. Flat timing across both levels is clean in both modes at
-ss, tt and ff, and every lane port budget covers its flat arrival in all four
-instances. One item is open, the lane tree's spread (below).
+Release 1.0 is commit aa4c3e7 (tag `v1.0`): from a clean clone of it,
+`make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
+release bars, and every own check passed (run record 10). Figures below come
+from that run, whose builds equal those of commit d48ca59 (lane) and f8a0ee2
+(top) in run record 09 byte for byte, unless a row names another record. Both
+levels are signed off in both modes at the slow, typical and fast corners,
+each corner on its own extraction (maximum RC at ss, minimum at ff), with
+their figures in `runs/signoff.csv`. Flat timing across both levels is clean
+in both modes at ss, tt and ff, and every lane port budget covers its flat
+arrival in all four instances. One item is open, the lane tree's spread
+against its target (below); nothing that sign-off judges fails on it.
 
 The RTL was frozen at commit 578dd34. One change followed, at f0eafca, for a
 failing directed test (`+test=restart`); the specification lists it.
@@ -42,12 +45,12 @@ gives.
 | lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2 | 02 |
 | lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 |
 | outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 |
-| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 09 |
-| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 09 |
-| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.240 ns (ss), hold +0.110 ns (ff), +0.219 ns (tt) | 09 |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 09 |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS with the release bars: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 10 |
+| top sign-off (whole run) | SIGNOFF PASS | PASS with the release bars: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 10 |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.243 ns (ss), hold +0.114 ns (ff), +0.219 ns (tt) | 10 |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 10 |
 | lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 |
-| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 09 |
+| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 10 |
 | skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target) | 09 |
 | lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` |
 | static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 09 |

@@ -37,26 +37,26 @@ Estimates are marked: every figure on an SRAM path rests on the SRAMs'
 typical-only Liberty, and power and IR drop on 5 mW a SRAM, which no model
 gives.
 
-| target (the specification's) | limit | measured | record |
+| target (the specification's) | limit | measured | record (commit) |
 |---|---|---|---|
-| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 09 |
+| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 10 (aa4c3e7) |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
-| lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | 02, 09 |
+| lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | 02, 09 (d48ca59) |
 | lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2 | 02 |
-| lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 |
-| outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 |
-| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS with the release bars: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 10 |
-| top sign-off (whole run) | SIGNOFF PASS | PASS with the release bars: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 10 |
-| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.243 ns (ss), hold +0.114 ns (ff), +0.219 ns (tt) | 10 |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 10 |
-| lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 |
-| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 10 |
-| skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target) | 09 |
-| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` |
-| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 09 |
-| static IR drop, both levels added | 3% a rail | 0.727% VDD, 0.665% VSS (estimates) | 09 |
-| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 09, CI |
-| coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 09, CI |
+| lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 (d48ca59 lane, f8a0ee2 top) |
+| outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 (f8a0ee2) |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS with the release bars: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 10 (aa4c3e7) |
+| top sign-off (whole run) | SIGNOFF PASS | PASS with the release bars: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 10 (aa4c3e7) |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.243 ns (ss), hold +0.114 ns (ff), +0.219 ns (tt) | 10 (aa4c3e7) |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 10 (aa4c3e7) |
+| lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 (d48ca59 lane, f8a0ee2 top) |
+| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 10 (aa4c3e7) |
+| skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target) | 09 (d48ca59 lane, f8a0ee2 top) |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` (f8a0ee2) |
+| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
+| static IR drop, both levels added | 3% a rail | 0.727% VDD, 0.665% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
+| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 09 (d48ca59, f8a0ee2), CI |
+| coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 09 (d48ca59, f8a0ee2), CI |
 
 ## Hand-off
 

@@ -106,7 +106,12 @@ Open:
   0.05 to 0.15 ns within the 0.2 ns clock slew, and routing scatters each
   register by up to 0.05 ns. The specification gives the lane 0.18 ns of the
   0.6 ns skew within clk.
-- The designed lane tree raised the lane's power from 20.3 to 31.5 mW.
+- The designed lane tree raised the lane's power from 20.3 to 31.5 mW. Its
+  clock gate copies power up apart from the gate until the second clock edge,
+  so the lane's equivalence compares outputs from that edge on.
+- The top's hold eco adds about 570 hold buffers after the clock ecos move
+  the taps, and the lane's input hold margin is 70 ps at ff against the
+  budget's 0 ns minimum input delay.
 - Seven mutant survivors change no output under any input; the
   specification, section Mutants that no port shows, gives each reason, and
   the sign-off's prover does not decide them.

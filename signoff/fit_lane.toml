@@ -1,5 +1,8 @@
 include = "signoff/fit_lane.limits.toml"
 design = "designs/fit_lane.json"
+# Release 1.1 targets, our own: sign-off power at most 23.0 mW with the
+# workload's activity, insertion within 2.0 ns and spread within 0.18 ns in the
+# slow view. The power target is missed and listed in signoff/pending.
 
 [files]
 synth = "build/fit_lane/results/synth.v"

@@ -311,3 +311,89 @@ table gives the case, what was changed and the run that shows it.
      - Each rail's drop at each level and their sum against 3%, marked as
        estimates.
      - Run record 09, README.
+
+Lane tree review
+----------------
+
+The plan to gate the lane's clock at the root of each group (run record 11)
+was read once before it was built, against the requirements and the lane's
+own reports. The table gives each case, what the design did about it and the
+run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - design
+     - covered by
+   * - T1
+     - serious
+     - The plan's estimate left out the plain registers' branch: 107 leaves
+       and stand-ins at 5.05 mW and 6.22 mW in the plain registers' own clock
+       pins. With the tree it proposed, the lane came to about 23.8 mW.
+     - The plain branch was sized for power (clkbuf_1 stand-ins, clkbuf_8
+       leaves) and leaves were balanced before gates. The lane reached 23.9
+       to 24.5 mW. The 23.0 mW target stays open in ``signoff/pending``.
+     - Run record 11, design 3, sign-off power by instance.
+   * - T2
+     - serious
+     - A gate drives about 35 fF within the 0.2 ns clock slew, and 113 of the
+       240 groups load it more. A buffer after the gate, or two levels of
+       them, puts those groups 0.3 to 0.7 ns behind the small ones, past the
+       2.0 ns share.
+     - Designs 1 and 2 showed it (1.50 to 2.57 ns and 1.51 to 2.51 ns before
+       balancing). Design 3 copies the gate past two leaves within 150 um.
+     - Run record 11, designs 1 to 3.
+   * - T3
+     - serious
+     - Taps at the square centres carry 0 to 34 gates, from 96 to 325 fF, so
+       the gates' arrivals spread by 0.24 ns before balancing.
+     - Each square's loads are split between taps of at most 20 loads (47
+       taps), at most 0.17 ns of slew.
+     - Run record 11, design 3.
+   * - T4
+     - serious
+     - Gates fed from the lane's ports (``tpl_addr`` into the 64 table gates)
+       would lose 0.1 to 0.4 ns of setup if their clock came earlier.
+     - Design 3 kept the gates at the taps' depth. Its setup at ss was
+       +0.195 to +0.33 ns at the tree stage.
+     - Run record 11. Not run through sign-off, since design 3 was not
+       released.
+   * - T5
+     - serious
+     - A new lane changes its views, so the top, flat timing at three
+       corners and the budget table must be redone, at both levels.
+     - Release 1.1 keeps the lane of release 1.0, so the top and flat timing
+       stand. The release run redid all of them.
+     - Run record 12.
+   * - T6
+     - moderate
+     - Paths of different kinds (gates with and without copies, light and
+       heavy taps, delay cells) track apart from ss to ff.
+     - Design 3 was not released. Its fast view spread its registers over
+       0.07 to 0.12 ns, against 0.065 ns for the tree of release 1.0.
+     - Run record 11.
+   * - T7
+     - moderate
+     - Gates of overlapping groups pile up at one centroid.
+     - Gates and copies stand at the centre of their own leaves, which moved
+       them apart.
+     - Run record 11, design 3.
+   * - T8
+     - moderate
+     - The form ladder steps by about 0.18 ns, so the spread stays near
+       0.17 ns or worse.
+     - Finer delay cells and a measured choice among all forms were tried.
+       Small buffers at light loads are faster than large ones, and small
+       leaves move by 0.1 ns from the estimate to the extraction, so the best
+       spread was 0.198 ns.
+     - Run record 11, listed in ``signoff/pending``.
+   * - T9
+     - minor
+     - Once the copies go, the equivalence job should compare from the first
+       edge.
+     - Design 3 keeps copies, so the job keeps its two settle ticks.
+     - Run record 11.

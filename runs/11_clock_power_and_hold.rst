@@ -11,12 +11,13 @@ and adds the power tables below. The two misses are listed in
 Power by group
 --------------
 
-Sign-off power at tt with the workload's activity, by the groups that
-sign-off reports. Release 1.0 and release 1.1 are the same design, and both
-columns were read from sign-off runs of it (release 1.0 from record 10, release
-1.1 from the record run of 932e5ff in run record 12). At the top the lanes count as macros, at the
-activity that they see in the top's bench. The SRAMs have a typical view only,
-and their power is an estimate. Written by ``scripts/power_table.py``::
+Sign-off power at tt with the workload's activity, by the groups that sign-off
+reports. Release 1.0 and release 1.1 are the same design, and both columns
+were read from sign-off runs of it (release 1.0 from record 10, release 1.1
+from the record run of 932e5ff in run record 12). At the top the lanes count
+as macros, at the activity that they see in the top's bench. The SRAMs have a
+typical view only, and their power is an estimate. Written by
+``scripts/power_table.py``::
 
   ========  =================================  ===========  ===========
   level     group (mW)                         release 1.0  release 1.1

@@ -16,17 +16,27 @@ The routed lane is in `runs/images/fit_lane_routed.png`, and its clock tree in
 
 ## Status
 
-Release 1.0 is commit aa4c3e7 (tag `v1.0`): from a clean clone of it,
+Release 1.1 is commit 932e5ff (tag `v1.1`): from a clean clone of it,
 `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
-release bars, and every own check passed (run record 10). Figures below come
-from that run, whose builds equal those of commit d48ca59 (lane) and f8a0ee2
-(top) in run record 09 byte for byte, unless a row names another record. Both
-levels are signed off in both modes at the slow, typical and fast corners,
-each corner on its own extraction (maximum RC at ss, minimum at ff), with
-their figures in `runs/signoff.csv`. Flat timing across both levels is clean
-in both modes at ss, tt and ff, and every lane port budget covers its flat
-arrival in all four instances. One item is open, the lane tree's spread
-against its target (below); nothing that sign-off judges fails on it.
+release bars, and every own check passed (run record 12). It is the design of
+release 1.0 (commit aa4c3e7, tag `v1.0`), built again byte for byte. Figures
+below come from that run unless a row names another record. Both levels are
+signed off in both modes at the slow, typical and fast corners, each corner
+on its own extraction (maximum RC at ss, minimum at ff), with their figures in
+`runs/signoff.csv`. Flat timing across both levels is clean in both modes at
+ss, tt and ff, and every lane port budget covers its flat arrival in all four
+instances.
+
+Since release 1.0 we tried to recover the lane's clock power and the top's
+hold buffers at their cause (run record 11). A lane tree gated at the root of
+each group brought the lane from 31.5 to 23.9 to 26.5 mW, but spread its
+registers over 0.20 to 0.34 ns against the lane's 0.18 ns share of the skew,
+so it was not released; it stands on the branch `lane-gated-tree`. Stitching
+the top's chains along its tree removed the scan hops' hold repair, but the
+functional hold endpoints between gated branches remained and the repair
+moved onto a setup path, so that was not released either. Both targets are
+open (below). Release 1.1 adds sign-off power by group for both levels and
+the review of the lane tree plan (`doc/design_review.rst`).
 
 The RTL was frozen at commit 578dd34. One change followed, at f0eafca, for a
 failing directed test (`+test=restart`); the specification lists it.
@@ -39,24 +49,48 @@ gives.
 
 | target (the specification's) | limit | measured | record (commit) |
 |---|---|---|---|
-| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 10 (aa4c3e7) |
+| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 12 (932e5ff) |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
 | lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | 02, 09 (d48ca59) |
 | lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2 | 02 |
 | lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 (d48ca59 lane, f8a0ee2 top) |
 | outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 (f8a0ee2) |
-| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS with the release bars: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 10 (aa4c3e7) |
-| top sign-off (whole run) | SIGNOFF PASS | PASS with the release bars: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 10 (aa4c3e7) |
-| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.243 ns (ss), hold +0.114 ns (ff), +0.219 ns (tt) | 10 (aa4c3e7) |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 10 (aa4c3e7) |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS with the release bars: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 12 (932e5ff) |
+| top sign-off (whole run) | SIGNOFF PASS | PASS with the release bars: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 12 (932e5ff) |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.243 ns (ss), hold +0.114 ns (ff), +0.219 ns (tt) | 12 (932e5ff) |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 12 (932e5ff) |
 | lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 (d48ca59 lane, f8a0ee2 top) |
-| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 10 (aa4c3e7) |
+| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 12 (932e5ff) |
 | skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target) | 09 (d48ca59 lane, f8a0ee2 top) |
 | lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` (f8a0ee2) |
 | static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
 | static IR drop, both levels added | 3% a rail | 0.727% VDD, 0.665% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
 | mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 09 (d48ca59, f8a0ee2), CI |
 | coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 09 (d48ca59, f8a0ee2), CI |
+| lane sign-off power, workload activity (release 1.1 target, ours) | at most 23.0 mW | 31.5 mW, open (a gated tree reached 23.9 mW at 0.34 ns of spread) | 11, 12 (932e5ff) |
+| cells added by the top's hold repair, all stages (release 1.1 target, ours) | at most 150 | 1,692, open (1,295 with chains along the tree, not released) | 11, 12 (932e5ff) |
+
+## Power by group
+
+Sign-off power at tt with the workload's activity (run record 12). At the top
+the four lanes count as macros; the SRAMs' share is an estimate.
+
+| level | clock network | registers | combinational | macros | total |
+|---|---|---|---|---|---|
+| fit_lane | 16.0 mW | 7.2 mW | 8.4 mW | none | 31.5 mW |
+| itof_top | 7.7 mW | 5.0 mW | 2.3 mW | 210.4 mW (lanes 166.1, SRAMs 44.3) | 225.4 mW |
+
+## Release 1.0 and 1.1
+
+| figure | 1.0 (aa4c3e7) | 1.1 (932e5ff) |
+|---|---|---|
+| design and GDS | | equal to 1.0 byte for byte |
+| lane setup / hold at sign-off | +0.243 / +0.070 ns | +0.243 / +0.070 ns |
+| top setup / hold at sign-off | +0.389 / +0.113 ns | +0.389 / +0.113 ns |
+| lane / top power | 31.5 / 225.4 mW | 31.5 / 225.4 mW |
+| power by group | not reported | both levels (above) |
+| lane power target 23.0 mW, top hold cells 150 | none | open, three lane designs and one chain order tried (record 11) |
+| lane tree plan review | none | nine cases (`doc/design_review.rst`) |
 
 ## Hand-off
 
@@ -106,12 +140,21 @@ Open:
   0.05 to 0.15 ns within the 0.2 ns clock slew, and routing scatters each
   register by up to 0.05 ns. The specification gives the lane 0.18 ns of the
   0.6 ns skew within clk.
-- The designed lane tree raised the lane's power from 20.3 to 31.5 mW. Its
-  clock gate copies power up apart from the gate until the second clock edge,
-  so the lane's equivalence compares outputs from that edge on.
-- The top's hold eco adds about 570 hold buffers after the clock ecos move
-  the taps, and the lane's input hold margin is 70 ps at ff against the
-  budget's 0 ns minimum input delay.
+- The lane's sign-off power is 31.5 mW against the release 1.1 target of
+  23.0 mW (listed in `signoff/pending`). Its tree clocks 886 gate copies and
+  130 feeds every cycle. Three designs that gate at the groups' roots (run
+  record 11) reached 23.9 to 26.5 mW, but a single gate cannot drive a group
+  that spreads over 300 um within the clock slew, so they copy the gate past
+  two leaves, and no build spread the registers less than 0.198 ns against the
+  lane's 0.18 ns share. The gate copies power up apart from the gate until
+  the second clock edge, so the lane's equivalence compares outputs from that
+  edge on.
+- The top's hold repair adds 1,692 cells against the release 1.1 target of
+  150 (listed in `signoff/pending`, one attempt so far). Scan hops across taps
+  account for 232 of the route stage's 831 endpoints; the rest run between
+  differently gated branches, where the early and late derates on about
+  1.3 ns of unshared clock bind. The lane's input hold margin is 70 ps at ff
+  against the budget's 0 ns minimum input delay.
 - Seven mutant survivors change no output under any input; the
   specification, section Mutants that no port shows, gives each reason, and
   the sign-off's prover does not decide them.

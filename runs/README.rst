@@ -42,6 +42,13 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 10   aa4c3e7  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
 10   aa4c3e7  itof_top  release       +0.389   0        +0.113   0         0      137,887      PASS
 10   aa4c3e7  both      flat, ss      +0.243   0        +0.114   \-        \-     \-           flat
+11   \-       fit_lane  tree          +0.242   0        +0.101   \-        \-     \-           26.5 mW
+11   \-       fit_lane  tree          +0.322   0        +0.100   \-        \-     \-           23.9 mW
+11   \-       itof_top  route         -0.018   \-       +0.145   0         0      \-           chains
+11   \-       both      flat, ss      -0.105   \-       +0.114   \-        \-     \-           chains
+12   932e5ff  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
+12   932e5ff  itof_top  release       +0.389   0        +0.113   0         0      137,887      PASS
+12   932e5ff  both      flat, ss      +0.243   0        +0.114   \-        \-     \-           flat
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -49,7 +56,11 @@ The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
 extraction. In record 09, "skew" failed flat skew at ss (0.675 ns), "slew"
 failed sign-off's electrical check (a ``--only`` run), "budget" left the
 template bus into ``u_lane3`` over its budget, and "record" is the clean
-clone's ``make signoff`` with ``--record`` (lane figures shown). Records:
+clone's ``make signoff`` with ``--record`` (lane figures shown). In record
+11, "26.5 mW" and "23.9 mW" are the gated lane tree's builds of best spread
+and best power (tree stage, not released), and "chains" the top's chains
+stitched along its tree (the flat row with that route's hold repair kept off
+``result_ready``). Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -61,3 +72,5 @@ clone's ``make signoff`` with ``--record`` (lane figures shown). Records:
 - 08_second_pass.rst
 - 09_closure.rst (with budget_table.rst)
 - 10_release.rst
+- 11_clock_power_and_hold.rst
+- 12_release_1_1.rst

@@ -282,12 +282,16 @@ drop are estimates as well.
 Open items
 ----------
 
-The block is signed off at both levels (run record 09). Open, and listed in
-the README:
+The block is signed off at both levels (run records 09 and 12, release 1.1).
+Open, and listed in the README:
 
 * The lane's own tree spreads its registers over 0.170 ns at ss, against a
   target of 0.15 ns. The specification gives the lane 0.18 ns of the 0.6 ns
   skew within ``clk``, and the whole block reads 0.381 ns.
+* The lane draws 31.5 mW (estimate), 16.0 mW of it in its clock network,
+  against our release 1.1 target of 23.0 mW. The top's hold repair adds 1,692
+  cells against a target of 150. Neither changes a view or a budget given
+  here (run record 11).
 * Every timing figure on an SRAM path, the block's power and its static drop
   rest on the SRAMs' typical-only Liberty and the 5 mW estimate.
 * Seven mutants of the sign-off's draw survive, each shown in the

@@ -84,7 +84,7 @@ the four lanes count as macros; the SRAMs' share is an estimate.
 
 | figure | 1.0 (aa4c3e7) | 1.1 (932e5ff) |
 |---|---|---|
-| design and GDS | | equal to 1.0 byte for byte |
+| design and GDS | as built at aa4c3e7 | equal to 1.0 byte for byte |
 | lane setup / hold at sign-off | +0.243 / +0.070 ns | +0.243 / +0.070 ns |
 | top setup / hold at sign-off | +0.389 / +0.113 ns | +0.389 / +0.113 ns |
 | lane / top power | 31.5 / 225.4 mW | 31.5 / 225.4 mW |

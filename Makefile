@@ -454,6 +454,24 @@ lane-probes-bad: $(SRAM_MODEL)
 
 .PHONY: lane-probes lane-probes-bad
 
+# HOLD CELLS
+# The cells that hold repair left in the top's final netlist, against the
+# 150 of release 1.1's target. The -bad target passes only when the count
+# fails on a netlist cut short and on a limit one under the count.
+HOLD_CELLS_MAX = 150
+hold_cells = python3 scripts/hold_cells.py --top itof_top --max $(2) --netlist $(1)
+hold-cells: $(TOP)/results/final.v
+	$(call hold_cells,$<,$(HOLD_CELLS_MAX))
+
+hold-cells-bad: $(TOP)/results/final.v
+	@mkdir -p $(CHECKS)/hold_cells
+	head -c 3000000 $< > $(CHECKS)/hold_cells/final_cut.v
+	! $(call hold_cells,$(CHECKS)/hold_cells/final_cut.v,$(HOLD_CELLS_MAX))
+	count=$$($(call hold_cells,$<,100000) | sed -n 's/^hold cells: \([0-9]*\) added.*/\1/p'); \
+	    test -n "$$count" && test "$$count" -gt 0 && ! $(call hold_cells,$<,$$((count - 1)))
+
+.PHONY: hold-cells hold-cells-bad
+
 # FLAT TIMING
 # Both levels are timed flat, with the lane's routed netlist and parasitics in
 # each of its four instances, every mode and corner in a session of its own.
@@ -544,6 +562,6 @@ SIGNOFF_JOBS ?= 10
 signoff: lane top
 	signoff run signoff/fit_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	signoff run signoff/itof_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check
+	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check hold-cells
 	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table
 include handoff.mk

@@ -69,6 +69,8 @@ signoff_step lane-early signoff/fit_lane.toml --early "$build/fit_lane/results/p
 signoff_step top-early signoff/itof_top.toml --early "$build/itof_top/results/place.def" --out "$build/ci/top-early"
 step flow-top make BUILD="$build" top
 step routed-top python3 scripts/check_routed.py --level itof_top --reports "$build/itof_top/reports"
+step hold-cells make BUILD="$build" hold-cells
+step hold-cells-bad make BUILD="$build" hold-cells-bad
 
 # HAND-OFF VIEWS
 step handoff-check make BUILD="$build" handoff-check

@@ -1,7 +1,7 @@
 include = "signoff/itof_top.limits.toml"
 design = "designs/itof_top.json"
 # Release 1.1 target, our own: at most 150 cells added by hold repair over all
-# of the top's stages. It is missed and listed in signoff/pending.
+# of the top's stages. Met from release 1.2 on; make hold-cells counts them.
 
 [vars]
 stage = "final"

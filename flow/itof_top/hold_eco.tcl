@@ -23,11 +23,12 @@ report_corners hold_eco_before
 # read them within it, so these are repaired first on the extraction. The
 # hold buffers' own nets are not extracted yet, so slew and load are checked
 # on the router's estimate once they stand. The drv eco then repairs what the
-# extraction still finds.
+# extraction still finds. Hold is repaired to 0.05 ns where it misses that,
+# and ends that meet it get no further padding.
 remove_fillers
 set changed [routed_repair {repair_design -slew_margin 10 -cap_margin 10}]
 utl::report "slew and load repair on the extraction: $changed cells added or resized"
-set changed [routed_repair {repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning}]
+set changed [routed_repair {repair_timing -hold -hold_margin 0.05 -hold_missed_only -skip_pin_swap -skip_gate_cloning}]
 utl::report "hold repair: $changed cells added or resized"
 estimate_parasitics -global_routing
 set changed [routed_repair {repair_design -slew_margin 20 -cap_margin 20}]

@@ -49,6 +49,12 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 12   932e5ff  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
 12   932e5ff  itof_top  release       +0.389   0        +0.113   0         0      137,887      PASS
 12   932e5ff  both      flat, ss      +0.243   0        +0.114   \-        \-     \-           flat
+13   \-       itof_top  timing        +0.089   0        +0.050   \-        \-     \-           147 hold
+13   \-       both      flat, ss      -0.052   -0.070   +0.050   \-        \-     \-           attempt 2
+13   a9dbf2a  itof_top  timing        +0.376   0        +0.051   \-        \-     \-           127 hold
+13   a9dbf2a  both      flat, ss      +0.214   0        +0.051   \-        \-     \-           attempt 3
+14   a9dbf2a  fit_lane  sign-off      +0.243   0        +0.070   0         0      437,092      record
+14   a9dbf2a  itof_top  sign-off      +0.376   0        +0.051   0         0      130,286      record
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -60,7 +66,10 @@ clone's ``make signoff`` with ``--record`` (lane figures shown). In record
 11, "26.5 mW" and "23.9 mW" are the gated lane tree's builds of best spread
 and best power (tree stage, not released), and "chains" the top's chains
 stitched along its tree (the flat row with that route's hold repair kept off
-``result_ready``). Records:
+``result_ready``). In record 13, "timing" rows are sign-off's timing and
+electrical checks alone (``--only``), "147 hold" and "127 hold" the hold
+cells of attempts 2 and 3, and the flat rows their flat timing. In record 14,
+"record" is ``make signoff`` with ``--record`` on the working tree. Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -74,3 +83,5 @@ stitched along its tree (the flat row with that route's hold repair kept off
 - 10_release.rst
 - 11_clock_power_and_hold.rst
 - 12_release_1_1.rst
+- 13_top_hold_repair.rst
+- 14_release_1_2.rst

@@ -50,7 +50,11 @@ all: lane top
 
 # STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they
-# change, so a step reruns on new content and not on new dates.
+# change, so a step reruns on new content and not on new dates. A stage's
+# inputs include the router's hooks that it sources (tools/hooks): the one of
+# its name, the lane's placement reports, and the clock eco's in both ecos.
+stage_hooks = $(wildcard tools/hooks/$(1).tcl $(if $(filter place,$(1)),tools/hooks/place_reports.tcl) \
+                         $(if $(filter clock_eco2,$(1)),tools/hooks/clock_eco.tcl))
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@scripts/hash_inputs.sh $@ $(filter-out FORCE,$^) $(HASH_EXTRA)
@@ -128,7 +132,7 @@ lane_input_cts = $(LANE)/results/place.odb
 lane_input_route = $(LANE)/results/cts.odb $(LANE_FILL)
 
 define lane_stage
-$(LANE)/stamps/$(1).hash: flow/fit_lane/$(1).tcl $(COMMON_TCL) $(LANE_SDC) $(lane_input_$(1))
+$(LANE)/stamps/$(1).hash: flow/fit_lane/$(1).tcl $(COMMON_TCL) $(LANE_SDC) $(call stage_hooks,$(1)) $(lane_input_$(1))
 $(LANE)/results/$(1).odb: $(LANE)/stamps/$(1).hash
 	env $(lane_env) $(PNR) flow/fit_lane/$(1).tcl > $(LANE)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(LANE)/logs/$(1).log; exit 1)
@@ -141,7 +145,7 @@ $(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(stage))))
 # The final database and DEF come from the router, the GDS from KLayout, which
 # puts the kit's cell layouts into the routed DEF.
 LANE_GDS = $(LANE)/results/final.gds
-$(LANE)/stamps/finish.hash: flow/fit_lane/finish.tcl $(COMMON_TCL) $(LANE_SDC) $(LANE)/results/route.odb
+$(LANE)/stamps/finish.hash: flow/fit_lane/finish.tcl $(COMMON_TCL) $(LANE_SDC) $(call stage_hooks,finish) $(LANE)/results/route.odb
 $(LANE)/results/final.odb: $(LANE)/stamps/finish.hash
 	env $(lane_env) $(PNR) flow/fit_lane/finish.tcl > $(LANE)/logs/finish.log 2>&1 \
 	    || (tail -20 $(LANE)/logs/finish.log; exit 1)
@@ -205,7 +209,7 @@ $(eval $(call final_report,itof_top,$(top_env)))
 $(LANE)/results/fit_lane_views.sdc: $(LANE_SDC)
 	grep -v set_driving_cell $< > $@
 
-$(LANE)/stamps/views.hash: flow/fit_lane/views.tcl $(COMMON_TCL) $(LANE)/results/fit_lane_views.sdc \
+$(LANE)/stamps/views.hash: flow/fit_lane/views.tcl $(COMMON_TCL) $(call stage_hooks,views) $(LANE)/results/fit_lane_views.sdc \
                            $(LANE)/results/final.odb $(foreach corner,$(CORNERS),$(call spef,fit_lane,$(corner)))
 view_session = env $(lane_env) SDC_FILE=$(LANE)/results/fit_lane_views.sdc VIEW_CORNER=$(1) LIB_FILES=$(2) \
                VIEW_SPEF=$(call spef,fit_lane,$(1)) $(PNR) flow/fit_lane/views.tcl > $(LANE)/logs/views_$(1).log 2>&1 \
@@ -247,7 +251,7 @@ $(TOP)/results/route_holes.txt: $(TOP)/results/drv_eco.odb flow/common/hole_patc
 	    -rd tech=$(STREAM_TECH) -rd out=$@ > $(TOP)/logs/holes.log 2>&1 || (tail -20 $(TOP)/logs/holes.log; exit 1)
 
 define top_stage
-$(TOP)/stamps/$(1).hash: flow/itof_top/$(1).tcl $(COMMON_TCL) $(TOP_SDC) $(top_input_$(1))
+$(TOP)/stamps/$(1).hash: flow/itof_top/$(1).tcl $(COMMON_TCL) $(TOP_SDC) $(call stage_hooks,$(1)) $(top_input_$(1))
 $(TOP)/results/$(1).odb: $(TOP)/stamps/$(1).hash
 	@mkdir -p $(TOP)/results $(TOP)/reports $(TOP)/logs
 	env $(top_env) $(PNR) flow/itof_top/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 \
@@ -261,7 +265,7 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 # The top's GDS takes the SRAMs' layouts and the lane's own final GDS.
 TOP_GDS = $(TOP)/results/final.gds
 SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
-$(TOP)/stamps/finish.hash: flow/itof_top/finish.tcl $(COMMON_TCL) $(TOP_SDC) $(TOP)/results/eco.odb
+$(TOP)/stamps/finish.hash: flow/itof_top/finish.tcl $(COMMON_TCL) $(TOP_SDC) $(call stage_hooks,finish) $(TOP)/results/eco.odb
 $(TOP)/results/final.odb: $(TOP)/stamps/finish.hash
 	env $(top_env) $(PNR) flow/itof_top/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
 	    || (tail -20 $(TOP)/logs/finish.log; exit 1)

@@ -8,6 +8,9 @@ run_hook hold_eco
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
+if {![info exists ::hold_repair_options]} {
+    set ::hold_repair_options {}
+}
 
 # ROUTED TIMING
 # The rebalanced tree moves the clock under paths that were repaired for hold
@@ -24,11 +27,12 @@ report_corners hold_eco_before
 # hold buffers' own nets are not extracted yet, so slew and load are checked
 # on the router's estimate once they stand. The drv eco then repairs what the
 # extraction still finds. Hold is repaired to 0.05 ns where it misses that,
-# and ends that meet it get no further padding.
+# and no further: the hook names the router's option for that where it is
+# needed (hold_repair_options, as at global route).
 remove_fillers
 set changed [routed_repair {repair_design -slew_margin 10 -cap_margin 10}]
 utl::report "slew and load repair on the extraction: $changed cells added or resized"
-set changed [routed_repair {repair_timing -hold -hold_margin 0.05 -hold_missed_only -skip_pin_swap -skip_gate_cloning}]
+set changed [routed_repair {repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options -skip_pin_swap -skip_gate_cloning}]
 utl::report "hold repair: $changed cells added or resized"
 estimate_parasitics -global_routing
 set changed [routed_repair {repair_design -slew_margin 20 -cap_margin 20}]

@@ -22,21 +22,24 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt
 # then keeps every buffer, the ports' too, and aims 0.15 ns past zero, since
 # flat timing through the lanes' netlists read up to 70 ps less than their
 # views.
-# Hold is repaired here only where it misses on the estimate, and ends that
-# meet it get no padding. The clock ecos move the taps after routing and the
-# hold eco repairs on the extraction what they leave, so a margin here is
-# spent on ends that meet hold in the end (run record 13: a 0.15 ns margin
-# with padding added 1,084 cells here, and the hold eco, which found no end
-# under its own margin, padded 567 more).
+# Hold is repaired here only where it misses on the estimate, to 0 ns. The
+# clock ecos move the taps after routing and the hold eco repairs on the
+# extraction what they leave, so a margin here is spent on ends that meet hold
+# in the end (run record 13: a 0.15 ns margin here added 1,084 cells). A
+# router whose hold repair keeps more in hand than the aim names the option
+# that stops it in its hook (hold_repair_options).
 # Hold repair may take setup slack down to zero on the top's own view, where
 # flat timing needs the 0.15 ns above: a delay that it put on the result_ready
 # port left flat setup at ss 52 ps short (run record 13). Setup is repaired
 # to that margin once more after it, and every hold buffer stays.
+if {![info exists ::hold_repair_options]} {
+    set ::hold_repair_options {}
+}
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.15
-repair_timing -hold -hold_margin 0.0 -hold_missed_only
+repair_timing -hold -hold_margin 0.0 {*}$::hold_repair_options
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.15
 detailed_placement
 check_placement

@@ -136,23 +136,27 @@ specification's cap is 6.0 ns from the block's ``clk`` pin to any flop or SRAM
 clock pin across both levels, with 0.6 ns of skew within ``clk``. ``pclk`` has
 its own small tree in the west corridor.
 
-Measured insertion from the block's pins, in ns:
+Measured insertion from the block's pins, in ns, from flat timing across
+both levels:
 
-=========  ===========  =====================  ==========================
-clock      corner       mean at the registers  latest, both levels (flat)
-=========  ===========  =====================  ==========================
-``clk``    ss, 1.60 V   4.912                  5.140
-``clk``    tt, 1.80 V   2.730                  2.891
-``clk``    ff, 1.95 V   1.801                  1.917
-``pclk``   ss, 1.60 V   1.501                  1.535
-``pclk``   tt, 1.80 V   0.831                  0.846
-``pclk``   ff, 1.95 V   0.557                  0.571
-=========  ===========  =====================  ==========================
+=========  ===========  ========  ========  ======================
+clock      corner       earliest  latest    stream port reference
+=========  ===========  ========  ========  ======================
+``clk``    ss, 1.60 V   4.656     5.008     5.146
+``clk``    tt, 1.80 V   2.572     2.819     2.893
+``clk``    ff, 1.95 V   1.699     1.870     1.917
+``pclk``   ss, 1.60 V   1.437     1.534     \-
+``pclk``   tt, 1.80 V   0.778     0.847     \-
+``pclk``   ff, 1.95 V   0.517     0.572     \-
+=========  ===========  ========  ========  ======================
 
-The mean is the reference of every port budget below. The latest figure comes
-from flat timing across both levels. Within ``clk`` the registers and SRAM
-clock pins of both levels spread over 0.381 ns at ss, 0.256 ns at tt and
-0.188 ns at ff. All figures are of run records 09 and 10 (release 1.0).
+The stream ports' budgets below count from a reference register whose
+arrival lies nearest the mean arrival of the registers at every corner. The
+reference column is the clock latency that timing adds to a stream port's
+budget: that register's late arrival, with the 5% late derate. The earliest
+and latest columns are midway between early and late. Within ``clk`` the registers and SRAM clock
+pins of both levels spread over 0.353 ns at ss, 0.247 ns at tt and 0.171 ns
+at ff. All figures are of run record 14 (release 1.2).
 
 Port budgets
 ------------
@@ -282,16 +286,19 @@ drop are estimates as well.
 Open items
 ----------
 
-The block is signed off at both levels (run records 09 and 12, release 1.1).
+The block is signed off at both levels (run records 09 and 14, release 1.2).
 Open, and listed in the README:
 
 * The lane's own tree spreads its registers over 0.170 ns at ss, against a
   target of 0.15 ns. The specification gives the lane 0.18 ns of the 0.6 ns
-  skew within ``clk``, and the whole block reads 0.381 ns.
+  skew within ``clk``, and the whole block reads 0.353 ns.
 * The lane draws 31.5 mW (estimate), 16.0 mW of it in its clock network,
-  against our release 1.1 target of 23.0 mW. The top's hold repair adds 1,692
-  cells against a target of 150. Neither changes a view or a budget given
-  here (run record 11).
+  against our release 1.1 target of 23.0 mW (run record 11). It changes no
+  view or budget given here.
+* Release 1.2 repairs the top's hold only where it misses (127 cells, run
+  record 13). The block's internal hold slack is +0.051 ns at ff, flat and at
+  sign-off; the budgets and views given here are unchanged in form, and their
+  figures come from the release 1.2 build.
 * Every timing figure on an SRAM path, the block's power and its static drop
   rest on the SRAMs' typical-only Liberty and the 5 mW estimate.
 * Seven mutants of the sign-off's draw survive, each shown in the

@@ -108,8 +108,11 @@ extraction, on top of the 0.05 ns hold uncertainty and the derates that the
 constraints already carry. Top setup at sign-off is +0.376 ns against
 +0.389, and flat setup at ss +0.214 ns against +0.243.
 
-The whole sign-off of both levels and every own check ran on this commit in
-run records 14 (the record and release runs).
+The whole sign-off of both levels and every own check ran on this design in
+run record 14 (the record and release runs). Later, the router's own option
+for the padding moved from the layout scripts into the router's hooks
+(``tools/hooks``); the top and lane rebuilt from that commit, 5c9d6b0, equal
+this build byte for byte.
 
 An own check
 ------------

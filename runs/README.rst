@@ -55,6 +55,9 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 13   a9dbf2a  both      flat, ss      +0.214   0        +0.051   \-        \-     \-           attempt 3
 14   a9dbf2a  fit_lane  sign-off      +0.243   0        +0.070   0         0      437,092      record
 14   a9dbf2a  itof_top  sign-off      +0.376   0        +0.051   0         0      130,286      record
+14   5c9d6b0  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
+14   5c9d6b0  itof_top  release       +0.376   0        +0.051   0         0      130,286      PASS
+14   5c9d6b0  both      flat, ss      +0.214   0        +0.051   \-        \-     \-           flat
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns

@@ -16,27 +16,33 @@ The routed lane is in `runs/images/fit_lane_routed.png`, and its clock tree in
 
 ## Status
 
-Release 1.1 is commit 932e5ff (tag `v1.1`): from a clean clone of it,
+Release 1.2 is commit 5c9d6b0 (tag `v1.2`): from a clean clone of it,
 `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
-release bars, and every own check passed (run record 12). It is the design of
-release 1.0 (commit aa4c3e7, tag `v1.0`), built again byte for byte. Figures
-below come from that run unless a row names another record. Both levels are
-signed off in both modes at the slow, typical and fast corners, each corner
-on its own extraction (maximum RC at ss, minimum at ff), with their figures in
+release bars, and every own check passed (run record 14). Figures below come
+from that run unless a row names another record. Both levels are signed off
+in both modes at the slow, typical and fast corners, each corner on its own
+extraction (maximum RC at ss, minimum at ff), with their figures in
 `runs/signoff.csv`. Flat timing across both levels is clean in both modes at
 ss, tt and ff, and every lane port budget covers its flat arrival in all four
 instances.
 
-Since release 1.0 we tried to recover the lane's clock power and the top's
-hold buffers at their cause (run record 11). A lane tree gated at the root of
+Since release 1.1 (commit 932e5ff, the design of release 1.0 at aa4c3e7),
+only the top's hold repair changed (run record 13). It now repairs only ends
+that miss hold, to 0 ns at global route and to 0.05 ns on the extraction after
+the clock ecos, pads no end that meets that, and repairs setup to the flat
+timing's margin once more after hold. The top's hold cells fell from 1,653
+to 127, within the release 1.1 target of 150, and its cell area from 137,887
+to 130,286 um2. What it cost: the top's hold slack at sign-off is +0.051 ns
+against +0.113 ns, and flat hold at ff +0.051 against +0.114 ns; the old
+figures came from padding. The lane is unchanged, and its power target of
+release 1.1 stays open (below).
+
+Release 1.1 added sign-off power by group for both levels and the review of
+the lane tree plan (`doc/design_review.rst`). A lane tree gated at the root of
 each group brought the lane from 31.5 to 23.9 to 26.5 mW, but spread its
 registers over 0.20 to 0.34 ns against the lane's 0.18 ns share of the skew,
-so it was not released; it stands on the branch `lane-gated-tree`. Stitching
-the top's chains along its tree removed the scan hops' hold repair, but the
-functional hold endpoints between gated branches remained and the repair
-moved onto a setup path, so that was not released either. Both targets are
-open (below). Release 1.1 adds sign-off power by group for both levels and
-the review of the lane tree plan (`doc/design_review.rst`).
+so it was not released; it stands on the branch `lane-gated-tree` (run
+record 11).
 
 The RTL was frozen at commit 578dd34. One change followed, at f0eafca, for a
 failing directed test (`+test=restart`); the specification lists it.
@@ -49,48 +55,52 @@ gives.
 
 | target (the specification's) | limit | measured | record (commit) |
 |---|---|---|---|
-| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 12 (932e5ff) |
+| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 14 (5c9d6b0) |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
 | lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | 02, 09 (d48ca59) |
 | lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2 | 02 |
 | lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 (d48ca59 lane, f8a0ee2 top) |
 | outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 (f8a0ee2) |
-| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS with the release bars: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 12 (932e5ff) |
-| top sign-off (whole run) | SIGNOFF PASS | PASS with the release bars: setup +0.389, hold +0.113 ns, 225.4 mW with the lanes (estimate) | 12 (932e5ff) |
-| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.243 ns (ss), hold +0.114 ns (ff), +0.219 ns (tt) | 12 (932e5ff) |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.140 ns (flat, ss) | 12 (932e5ff) |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS with the release bars: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 14 (5c9d6b0) |
+| top sign-off (whole run) | SIGNOFF PASS | PASS with the release bars: setup +0.376, hold +0.051 ns, 225.2 mW with the lanes (estimate) | 14 (5c9d6b0) |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.214 ns (ss), hold +0.051 ns (ff), +0.119 ns (tt) | 14 (5c9d6b0) |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.008 ns (flat, ss) | 14 (5c9d6b0) |
 | lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 (d48ca59 lane, f8a0ee2 top) |
-| skew within clk across both levels | at most 0.6 ns | 0.381 ns (flat, ss) | 12 (932e5ff) |
+| skew within clk across both levels | at most 0.6 ns | 0.353 ns (flat, ss) | 14 (5c9d6b0) |
 | skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target) | 09 (d48ca59 lane, f8a0ee2 top) |
-| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` (f8a0ee2) |
-| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` (a9dbf2a), 14 (5c9d6b0) |
+| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 14 (5c9d6b0) |
 | static IR drop, both levels added | 3% a rail | 0.727% VDD, 0.665% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
-| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 09 (d48ca59, f8a0ee2), CI |
+| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 14 (5c9d6b0), CI |
 | coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 09 (d48ca59, f8a0ee2), CI |
-| lane sign-off power, workload activity (release 1.1 target, ours) | at most 23.0 mW | 31.5 mW, open (a gated tree reached 23.9 mW at 0.34 ns of spread) | 11, 12 (932e5ff) |
-| cells added by the top's hold repair, all stages (release 1.1 target, ours) | at most 150 | 1,692, open (1,295 with chains along the tree, not released) | 11, 12 (932e5ff) |
+| lane sign-off power, workload activity (release 1.1 target, ours) | at most 23.0 mW | 31.5 mW, open (a gated tree reached 23.9 mW at 0.34 ns of spread) | 11, 14 (5c9d6b0) |
+| cells added by the top's hold repair, all stages (release 1.1 target, ours) | at most 150 | 127 (`make hold-cells`; 1,653 in release 1.1) | 13, 14 (5c9d6b0) |
 
 ## Power by group
 
-Sign-off power at tt with the workload's activity (run record 12). At the top
+Sign-off power at tt with the workload's activity (run record 14). At the top
 the four lanes count as macros; the SRAMs' share is an estimate.
 
 | level | clock network | registers | combinational | macros | total |
 |---|---|---|---|---|---|
 | fit_lane | 16.0 mW | 7.2 mW | 8.4 mW | none | 31.5 mW |
-| itof_top | 7.7 mW | 5.0 mW | 2.3 mW | 210.4 mW (lanes 166.1, SRAMs 44.3) | 225.4 mW |
+| itof_top | 7.6 mW | 5.0 mW | 2.1 mW | 210.4 mW (lanes 166.1, SRAMs 44.3) | 225.2 mW |
 
-## Release 1.0 and 1.1
+## Releases 1.0, 1.1 and 1.2
 
-| figure | 1.0 (aa4c3e7) | 1.1 (932e5ff) |
-|---|---|---|
-| design and GDS | as built at aa4c3e7 | equal to 1.0 byte for byte |
-| lane setup / hold at sign-off | +0.243 / +0.070 ns | +0.243 / +0.070 ns |
-| top setup / hold at sign-off | +0.389 / +0.113 ns | +0.389 / +0.113 ns |
-| lane / top power | 31.5 / 225.4 mW | 31.5 / 225.4 mW |
-| power by group | not reported | both levels (above) |
-| lane power target 23.0 mW, top hold cells 150 | none | open, three lane designs and one chain order tried (record 11) |
-| lane tree plan review | none | nine cases (`doc/design_review.rst`) |
+| figure | 1.0 (aa4c3e7) | 1.1 (932e5ff) | 1.2 (5c9d6b0) |
+|---|---|---|---|
+| design and GDS | as built at aa4c3e7 | equal to 1.0 byte for byte | lane equal to 1.0; top with the new hold repair |
+| lane setup / hold at sign-off | +0.243 / +0.070 ns | +0.243 / +0.070 ns | +0.243 / +0.070 ns |
+| top setup / hold at sign-off | +0.389 / +0.113 ns | +0.389 / +0.113 ns | +0.376 / +0.051 ns |
+| flat setup at ss / hold at ff | +0.243 / +0.114 ns | +0.243 / +0.114 ns | +0.214 / +0.051 ns |
+| flat insertion / skew at ss | 5.140 / 0.381 ns | 5.140 / 0.381 ns | 5.008 / 0.353 ns |
+| top hold cells (target 150) | 1,653 | 1,653, open | 127, met |
+| top cell area | 137,887 um2 | 137,887 um2 | 130,286 um2 |
+| lane / top power | 31.5 / 225.4 mW | 31.5 / 225.4 mW | 31.5 / 225.2 mW |
+| power by group | not reported | both levels | both levels (above) |
+| lane power target 23.0 mW | none | open, three lane designs (record 11) | open, as in 1.1 |
+| lane tree plan review | none | nine cases (`doc/design_review.rst`) | as in 1.1 |
 
 ## Hand-off
 
@@ -131,7 +141,10 @@ Closed:
   antennas of every routing stage, slew and load, slack), scan shift through
   all 20 chains, four-state reset check, equivalence of each level's last
   netlist, flat timing with the stream port reference, the budget table, the
-  lane probes and the hand-off check, each with its bad-input test.
+  lane probes, the hand-off check and the top's hold-cell count, each with
+  its bad-input test.
+- The top's hold repair within the release 1.1 target: 127 cells against 150
+  (run records 13 and 14).
 
 Open:
 - The lane's registers spread 0.170 ns at ss in its slow view, against a
@@ -149,12 +162,11 @@ Open:
   lane's 0.18 ns share. The gate copies power up apart from the gate until
   the second clock edge, so the lane's equivalence compares outputs from that
   edge on.
-- The top's hold repair adds 1,692 cells against the release 1.1 target of
-  150 (listed in `signoff/pending`, one attempt so far). Scan hops across taps
-  account for 232 of the route stage's 831 endpoints; the rest run between
-  differently gated branches, where the early and late derates on about
-  1.3 ns of unshared clock bind. The lane's input hold margin is 70 ps at ff
-  against the budget's 0 ns minimum input delay.
+- The top's hold margin at sign-off is +0.051 ns, and flat hold at ff
+  +0.051 ns: the hold eco's 0.05 ns aim on the extraction, with nothing kept
+  in hand beyond it (release 1.1 read +0.113 ns from padding). The lane's
+  input hold margin is 70 ps at ff against the budget's 0 ns minimum input
+  delay.
 - Seven mutant survivors change no output under any input; the
   specification, section Mutants that no port shows, gives each reason, and
   the sign-off's prover does not decide them.
@@ -179,11 +191,12 @@ Python 3.
   minutes.
 - `make signoff` rebuilds every level to its GDS, runs the sign-off of each
   level with the release bars, and the own checks (scan shift, four-state
-  reset, equivalence, floorplan, lane probes, hand-off check, flat timing and
-  the budget table).
+  reset, equivalence, floorplan, lane probes, hand-off check, the top's hold
+  cells, flat timing and the budget table).
 - `make lane` and `make top` build each level to its GDS in `build/`.
 - `make handoff`, `make check-floorplan`, `make equiv`, `make scan-shift`,
   `make reset-x`, `make flat-timing`, `make budget-table`, `make lane-probes`,
+  `make hold-cells`,
   `make early`, each with a `-bad` variant where it applies.
 - `signoff run signoff/fit_lane.toml`, then `signoff run signoff/itof_top.toml`,
   run the whole sign-off (about 11 and 12 minutes).

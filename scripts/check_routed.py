@@ -39,8 +39,9 @@ def main():
 
     # ROUTER VIOLATIONS AND ANTENNAS
     # The route stage's reports must exist, and each eco that routes again
-    # leaves reports of its own, which are held to the same rule.
-    stages = ["route"] + sorted(path.name[:-len("_drc.rpt")] for path in reports.glob("*_eco_drc.rpt"))
+    # leaves reports of its own, which are held to the same rule: every round
+    # of an eco counts (clock_eco, clock_eco2 and so on).
+    stages = ["route"] + sorted(path.name[:-len("_drc.rpt")] for path in reports.glob("*eco*_drc.rpt"))
     for stage in stages:
         drc = reports / f"{stage}_drc.rpt"
         if not drc.exists():

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Passes only if the routed-level check fails on each of three damaged report sets:
-# a router violation in the route stage and in an eco, an antenna violation, a slew
+# a router violation in the route stage, in an eco and in an eco's second round,
+# an antenna violation, a slew
 # violation and a negative slack.
 folder=$(mktemp -d)
 trap 'rm -rf "$folder"' EXIT
@@ -10,11 +11,11 @@ slew_line='max slew\n\nPin                                    Limit    Slew   Sl
 antenna_line='Net: net1\n  Pin:   buffer1/A (sky130_fd_sc_hd__buf_4)\n    Layer: met5\n      Partial area ratio: 20023.56\n      Required ratio: 3872.32 (Side area) (VIOLATED)\n'
 
 damage() {
-    local name=$1 corners=$2 drc=$3 antenna=$4 electrical=$5 eco_drc=$6
+    local name=$1 corners=$2 drc=$3 antenna=$4 electrical=$5 eco_drc=$6 eco_stage=${7:-hold_eco}
     mkdir -p "$folder/$name"
     if [ -n "$eco_drc" ]; then
-        printf "$eco_drc" > "$folder/$name/hold_eco_drc.rpt"
-        : > "$folder/$name/hold_eco_antenna.rpt"
+        printf "$eco_drc" > "$folder/$name/${eco_stage}_drc.rpt"
+        : > "$folder/$name/${eco_stage}_antenna.rpt"
     fi
     printf "$corners" > "$folder/$name/final_corners.rpt"
     printf "$drc" > "$folder/$name/route_drc.rpt"
@@ -39,4 +40,5 @@ damage antenna "$good_corners" '' "$antenna_line" ''
 damage electrical "$good_corners" '' '' "$slew_line"
 damage slack "$bad_corners" '' '' ''
 damage eco "$good_corners" '' '' '' 'met1 short marker\n'
+damage eco_round "$good_corners" '' '' '' 'met1 short marker\n' clock_eco2
 echo "the check failed on every damaged report set, as it must"

@@ -58,6 +58,9 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 14   5c9d6b0  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
 14   5c9d6b0  itof_top  release       +0.376   0        +0.051   0         0      130,286      PASS
 14   5c9d6b0  both      flat, ss      +0.214   0        +0.051   \-        \-     \-           flat
+15   0430ed5  fit_lane  sign-off      +0.202   0        +0.046   0         0      428,761      25.5 mW
+15   0430ed5  itof_top  route         +0.357   0        +0.050   0         0      \-           311 hold
+15   0430ed5  both      flat, ss      +0.289   0        +0.050   \-        \-     \-           attempt 4
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -72,7 +75,11 @@ stitched along its tree (the flat row with that route's hold repair kept off
 ``result_ready``). In record 13, "timing" rows are sign-off's timing and
 electrical checks alone (``--only``), "147 hold" and "127 hold" the hold
 cells of attempts 2 and 3, and the flat rows their flat timing. In record 14,
-"record" is ``make signoff`` with ``--record`` on the working tree. Records:
+"record" is ``make signoff`` with ``--record`` on the working tree. In
+record 15, the lane row is sign-off without ``--release`` (all passed but
+the record check), the top row the flow's own final timing with its 311
+hold cells, and the flat row the fourth lane tree's flat timing (not
+released). Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -88,3 +95,4 @@ cells of attempts 2 and 3, and the flat rows their flat timing. In record 14,
 - 12_release_1_1.rst
 - 13_top_hold_repair.rst
 - 14_release_1_2.rst
+- 15_lane_tree_routed_balance.rst

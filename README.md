@@ -44,6 +44,17 @@ registers over 0.20 to 0.34 ns against the lane's 0.18 ns share of the skew,
 so it was not released; it stands on the branch `lane-gated-tree` (run
 record 11).
 
+After release 1.2, a fourth lane tree (run record 15, not released) took
+record 11's gated tree and balanced its leaves again on the routed
+extraction in three clock eco rounds: the lane then read 25.5 mW and spread
+its registers 0.131 ns in the slow view, within both the specification's
+0.18 ns and the 0.15 ns target, and passed sign-off but for the record
+check. The top built on it needed 311 hold cells against the target of 150,
+so it stands on the branch `lane-tree-eco` and the release keeps the lane
+of release 1.0. The routed-level check now reads every eco round; before
+commit 94dc720 it left the top's second clock eco unread (its reports were
+clean on a rebuild of release 1.2).
+
 The RTL was frozen at commit 578dd34. One change followed, at f0eafca, for a
 failing directed test (`+test=restart`); the specification lists it.
 
@@ -159,9 +170,16 @@ Open:
   record 11) reached 23.9 to 26.5 mW, but a single gate cannot drive a group
   that spreads over 300 um within the clock slew, so they copy the gate past
   two leaves, and no build spread the registers less than 0.198 ns against the
-  lane's 0.18 ns share. The gate copies power up apart from the gate until
-  the second clock edge, so the lane's equivalence compares outputs from that
-  edge on.
+  lane's 0.18 ns share. A fourth design, the same tree balanced again on its
+  routed extraction (run record 15), reached 25.5 mW with a 0.131 ns spread,
+  but is not released (next item). The gate copies power up apart from the
+  gate until the second clock edge, so the lane's equivalence compares
+  outputs from that edge on.
+- Weakness of the top's tree: its hold-cell count of 127 rests on where its
+  gates' taps fall. The clock ecos move a tap in steps of about 0.2 ns, and
+  the dispatcher's stage-to-stage and `cal_data` hold paths run between
+  taps, so a changed lane view moved the count to 311 with the same flow
+  (run record 15).
 - The top's hold margin at sign-off is +0.051 ns, and flat hold at ff
   +0.051 ns: the hold eco's 0.05 ns aim on the extraction, with nothing kept
   in hand beyond it (release 1.1 read +0.113 ns from padding). The lane's

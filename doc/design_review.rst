@@ -361,14 +361,17 @@ run that shows it.
      - Design 3 kept the gates at the taps' depth. Its setup at ss was
        +0.195 to +0.33 ns at the tree stage.
      - Run record 11. Not run through sign-off, since design 3 was not
-       released.
+       released. Run record 15 ran its routed and balanced form through the
+       lane's sign-off: setup +0.202 ns at ss.
    * - T5
      - serious
      - A new lane changes its views, so the top, flat timing at three
        corners and the budget table must be redone, at both levels.
      - Release 1.1 keeps the lane of release 1.0, so the top and flat timing
-       stand. The release run redid all of them.
-     - Run record 12.
+       stand. The release run redid all of them. The fourth lane tree was
+       taken through the top and flat timing; the top then needed 311 hold
+       cells against 150, so it was not released.
+     - Run records 12 and 15.
    * - T6
      - moderate
      - Paths of different kinds (gates with and without copies, light and
@@ -389,8 +392,10 @@ run that shows it.
      - Finer delay cells and a measured choice among all forms were tried.
        Small buffers at light loads are faster than large ones, and small
        leaves move by 0.1 ns from the estimate to the extraction, so the best
-       spread was 0.198 ns.
-     - Run record 11, listed in ``signoff/pending``.
+       spread was 0.198 ns. Measured again on the routed extraction in three
+       clock eco rounds, one leaf a gate at a time, the same tree spread its
+       registers 0.131 ns in the slow view (not released).
+     - Run records 11 and 15, listed in ``signoff/pending``.
    * - T9
      - minor
      - Once the copies go, the equivalence job should compare from the first

@@ -205,7 +205,7 @@ versions and which one runs each step), OpenROAD, KLayout, Verilator and
 Python 3.
 
 - `make ci` runs every check that a landing must pass (the test command); a
-  clean clone of 8cff103 passed its 25 steps in about 16 minutes.
+  clean clone of f3a59ea passed its 25 steps in about 16 minutes.
 - `make signoff` rebuilds every level to its GDS, runs the sign-off of each
   level with the release bars, and the own checks (scan shift, four-state
   reset, equivalence, floorplan, lane probes, hand-off check, the top's hold

@@ -207,6 +207,7 @@ $(eval $(call final_report,itof_top,$(top_env)))
 # Each corner's view comes from a session of its own and from the constraints
 # without their driving cell, which would count into every arc.
 $(LANE)/results/fit_lane_views.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 $(LANE)/stamps/views.hash: flow/fit_lane/views.tcl $(COMMON_TCL) $(call stage_hooks,views) $(LANE)/results/fit_lane_views.sdc \

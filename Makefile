@@ -100,13 +100,13 @@ $(LANE)/results/synth.v: $(LANE)/stamps/synth.hash
 	env $(lane_env) openroad -exit -no_splash scripts/count_cells.tcl > $(LANE)/reports/synth_counts.rpt 2>&1
 	@tail -5 $(LANE)/reports/synth_counts.rpt
 
-# The top is timed through the lane's view where the lane has been placed, and
-# else with the lane as a black box whose ports synthesis guesses. Synthesis
-# takes the view as it finds it and does not place the lane first.
-LANE_SLOW_VIEW = $(wildcard $(LANE)/results/fit_lane_ss_100C_1v60.lib)
-LANE_ABSTRACT = $(wildcard $(LANE)/results/fit_lane.lef)
-$(TOP)/stamps/synth.hash: HASH_EXTRA = $(LANE_SLOW_VIEW)
-$(TOP)/stamps/synth.hash: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_LIB)
+# The top is timed through the lane's routed slow view, so its synthesis waits
+# for the lane's views. It used to take the view as it found it: a make that
+# built both levels from an empty folder then synthesized the top against a
+# black box, and its global route missed setup by 0.5 ns.
+LANE_SLOW_VIEW = $(LANE)/results/fit_lane_ss_100C_1v60.lib
+LANE_ABSTRACT = $(LANE)/results/fit_lane.lef
+$(TOP)/stamps/synth.hash: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SRAM_LIB) $(LANE_SLOW_VIEW) $(LANE_ABSTRACT)
 $(TOP)/results/synth.v: $(TOP)/stamps/synth.hash
 	@mkdir -p $(TOP)/results $(TOP)/reports $(TOP)/logs
 	env $(top_env) ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE_SLOW_VIEW)" ADDITIONAL_LEFS="$(SRAM_LEF)" \

@@ -31,11 +31,14 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
              $(LANE)/results/fit_lane_tt_025C_1v80.lib $(LANE)/results/fit_lane_ff_n40C_1v95.lib
 COMMON_TCL = $(wildcard flow/common/*.tcl)
 
+# The lane's clock tree: gated (gates at the root of their groups under a
+# tree of inverters) or copies (release 1.2's gate copy beside every leaf).
+LANE_TREE ?= gated
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
 TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco drv_eco eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
-lane_env = DESIGN_NAME=fit_lane RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
+lane_env = DESIGN_NAME=fit_lane LANE_TREE=$(LANE_TREE) RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
            LIB_FILES=$(SLOW_LIB) FAST_LIB_FILES=$(FAST_LIB) ADDITIONAL_LEFS= ADDITIONAL_LIBS= ADDITIONAL_FAST_LIBS= \
            FILL_RULES=$(LANE_FILL) $(call level_dirs,fit_lane)
 top_env = DESIGN_NAME=itof_top RESET_PORTS="rst_n presetn" HOLE_PATCHES=$(TOP)/results/route_holes.txt SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/results/synth.v \
@@ -128,7 +131,7 @@ lane_input_pdn = $(LANE)/results/scan.odb
 lane_input_global_place = $(LANE)/results/pdn.odb
 lane_input_stitch = $(LANE)/results/global_place.odb
 lane_input_place = $(LANE)/results/stitch.odb
-lane_input_cts = $(LANE)/results/place.odb
+lane_input_cts = $(LANE)/results/place.odb flow/fit_lane/tree_$(LANE_TREE).tcl
 lane_input_route = $(LANE)/results/cts.odb $(LANE_FILL)
 
 define lane_stage

@@ -103,97 +103,22 @@ proc input_pin {inst} {
 set leaf_size 32
 set leaf_span 150.0
 set leaf_count 0
-proc leaf_buffers {pins} {
+proc leaf_buffers {pins {cell sky130_fd_sc_hd__buf_12}} {
     set leaves {}
     foreach group [split_pins $pins $::leaf_size $::leaf_span] {
         lassign [group_center $group] x y
-        set leaf [new_cell sky130_fd_sc_hd__buf_12 clk_leaf_[incr ::leaf_count] $x $y]
+        set leaf [new_cell $cell clk_leaf_[incr ::leaf_count] $x $y]
         drive_group $leaf X $group
         lappend leaves [list [input_pin $leaf] $x $y]
     }
     return $leaves
 }
 
-# CLOCK GATES
-# The registers behind one gate are spread over 300 to 700 um, since the
-# placer keeps each bit beside its datapath. A gate is therefore copied for
-# each of its leaves and stands beside it, so that no gate drives a long
-# wire and each leaf can be balanced on its own. The copies share the gate's
-# enable and test enable, so they keep its function. A copy's latch may
-# power up apart from the gate's, so the netlist matches the RTL only from
-# the second clock edge on.
-set gates [upsize_clock_gates]
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set copies {}
-foreach gate $gates {
-    set index 0
-    foreach leaf [leaf_buffers [clock_pins [[$gate findITerm GCLK] getNet]]] {
-        set driver $gate
-        if {$index > 0} {
-            set driver [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
-            [$driver findITerm CLK] connect $clock_net
-            foreach pin {GATE SCE} {
-                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            lappend copies $driver
-        }
-        place_cell $driver {*}[lrange $leaf 1 2]
-        drive_group $driver GCLK [list $leaf]
-        incr index
-    }
-}
-set gates [concat $gates $copies]
-utl::report "clock gates with copies: [llength $gates]"
-
-# PLAIN REGISTERS
-# Registers without a gate get leaf buffers alike, each behind a small
-# buffer in place of the gate, so that both kinds of register sit at the
-# same depth.
-set registers {}
-foreach pin [clock_pins $clock_net] {
-    if {![string match *__sdlclkp_* [[[[lindex $pin 0] getInst] getMaster] getName]]} {
-        lappend registers $pin
-    }
-}
-set index 0
-foreach leaf [leaf_buffers $registers] {
-    set stand_in [new_cell sky130_fd_sc_hd__clkbuf_2 clk_plain_[incr index] {*}[lrange $leaf 1 2]]
-    [$stand_in findITerm A] connect $clock_net
-    drive_group $stand_in X [list $leaf]
-}
-utl::report "leaf buffers: $leaf_count, plain registers: [llength $registers]"
-
-# FEEDS AND TRUNK
-# The gates and their stand-ins are grouped by place, and each group is fed
-# from a buffer at the centre of the lane over a wire of its own. The feeds
-# are reached through two inverters: the root beside the clock pin drives
-# the trunk down the middle to four inverters at the centre, which share the
-# feeds. An inverter has a third of the buffer's own delay, and this pair
-# took about 0.2 ns less than a buffer root and a level of buffers.
-set center [expr {$die / 2.0}]
-proc center_level {cell name size span} {
-    set index 0
-    foreach group [split_pins [clock_pins $::clock_net] $size $span] {
-        set driver [new_cell $cell clk_${name}_[incr index] $::center $::center]
-        [$driver findITerm A] connect $::clock_net
-        drive_group $driver [expr {[$driver findITerm X] eq "NULL" ? "Y" : "X"}] $group
-    }
-    return $index
-}
-utl::report "feeds: [center_level sky130_fd_sc_hd__clkbuf_16 feed 8 250.0]"
-set feeds [llength [clock_pins $clock_net]]
-utl::report "trunk inverters: [center_level sky130_fd_sc_hd__clkinv_16 trunk [expr {($feeds + 3) / 4}] 1e9]"
-
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set trunk [clock_pins $clock_net]
-set root [new_cell sky130_fd_sc_hd__clkinv_16 clk_root $pin_x [expr {$die - 12.0}]]
-[$root findITerm A] connect $clock_net
-drive_group $root Y $trunk
-
-global_connect
-detailed_placement
-set_propagated_clock [all_clocks]
+# TREE
+# The tree's form is a choice of the build (LANE_TREE): gate copies beside
+# every leaf under a star of feeds, or gates at the root of their groups
+# under a tree of inverters.
+source $::env(FLOW_DIR)/fit_lane/tree_$::env(LANE_TREE).tcl
 
 # BALANCE
 # Each gate, stand-in and leaf has a few forms: its sizes, each alone or
@@ -356,8 +281,13 @@ foreach cell $tree_cells {
 }
 estimate_parasitics -placement
 set target [latest_register]
-balance_cells [concat $gates $upper] $target
-balance_cells $leaves $target
+if {$leaves_first} {
+    balance_cells $leaves $target
+    balance_cells [concat $gates $upper] $target
+} else {
+    balance_cells [concat $gates $upper] $target
+    balance_cells $leaves $target
+}
 utl::report [format "clock tree balanced to %.3f ns with %d delay buffers" $target [dict size $delays]]
 detailed_placement
 
@@ -367,7 +297,7 @@ foreach cell $tree_cells {
 keep_clock_gates $gates
 
 set tree [open $::env(REPORTS_DIR)/cts_tree.rpt w]
-foreach level {root trunk feed plain leaf delay} {
+foreach level {root trunk feed centre quadrant tap plain leaf delay} {
     puts $tree [format "%-8s %5d" $level [llength [lsearch -all -glob [lmap cell $tree_cells { $cell getName }] clk_${level}*]]]
 }
 puts $tree [format "%-8s %5d" gates [llength $gates]]

@@ -96,3 +96,71 @@ released). Records:
 - 13_top_hold_repair.rst
 - 14_release_1_2.rst
 - 15_lane_tree_routed_balance.rst
+
+Releases
+--------
+
+A release is named by its commit on main, and each was rebuilt from a clean
+clone by ``make signoff`` with the release bars, both levels SIGNOFF PASS and
+every own check passed.
+
+=======  =======  ==========
+release  commit   run record
+=======  =======  ==========
+1.0      aa4c3e7  10
+1.1      932e5ff  12
+1.2      5c9d6b0  14
+=======  =======  ==========
+
+Release 1.0 is the design signed off in record 09. Both GDS files of its
+release build equal those of record 09 byte for byte.
+
+Release 1.1 carries the design of release 1.0, with both GDS files equal to
+it byte for byte. It adds our own release 1.1 targets for the lane's power
+(23.0 mW) and the top's hold cells (150), sign-off power by group for both
+levels, and the review of the lane tree plan (Design review, section Lane
+tree review). Both targets were missed and listed in ``signoff/pending``.
+Three lane trees gated at the root of each group brought the lane from 31.5
+to 23.9 to 26.5 mW, but spread its registers over 0.20 to 0.34 ns against
+the lane's 0.18 ns share of the skew, so none was released (record 11).
+Those trees were built from work that did not land in the repository.
+
+Release 1.2 keeps the lane of release 1.0 and changes only the top's hold
+repair (record 13). The repair now works only on ends that miss hold, to
+0 ns at global route and to 0.05 ns on the extraction after the clock ecos,
+and pads no end that meets that. Setup is then repaired to the flat timing's
+margin once more. The top's hold cells fell from 1,653 to 127, within the
+target of 150, and its cell area from 137,887 to 130,286 um2. It cost hold
+margin. The top's hold slack at sign-off is +0.051 ns against +0.113 ns, and
+flat hold at ff +0.051 ns against +0.114 ns, because the old figures came
+from padding.
+
+=============================  ==================  ====================  ====================
+figure                         1.0 (aa4c3e7)       1.1 (932e5ff)         1.2 (5c9d6b0)
+=============================  ==================  ====================  ====================
+design and GDS                 as built            equal to 1.0 byte     lane equal to 1.0,
+                                                   for byte              top with the new
+                                                                         hold repair
+lane setup / hold, sign-off    +0.243 / +0.070 ns  +0.243 / +0.070 ns    +0.243 / +0.070 ns
+top setup / hold, sign-off     +0.389 / +0.113 ns  +0.389 / +0.113 ns    +0.376 / +0.051 ns
+flat setup ss / hold ff        +0.243 / +0.114 ns  +0.243 / +0.114 ns    +0.214 / +0.051 ns
+flat insertion / skew, ss      5.140 / 0.381 ns    5.140 / 0.381 ns      5.008 / 0.353 ns
+top hold cells (target 150)    1,653               1,653, open           127, met
+top cell area                  137,887 um2         137,887 um2           130,286 um2
+lane / top power               31.5 / 225.4 mW     31.5 / 225.4 mW       31.5 / 225.2 mW
+power by group                 not reported        both levels           both levels
+lane power target 23.0 mW      none                open, three lane      open, as in 1.1
+                                                   designs (record 11)
+lane tree plan review          none                nine cases            as in 1.1
+=============================  ==================  ====================  ====================
+
+After release 1.2, a fourth lane tree took record 11's gated tree and
+balanced its leaves again on the routed extraction in three clock eco rounds
+(record 15). The lane then read 25.5 mW and spread its registers 0.131 ns in
+the slow view, within both the specification's 0.18 ns and the 0.15 ns
+target, and passed sign-off but for the record check. The top built on it
+needed 311 hold cells against 150, so it was not released. That build also
+came from work that did not land in the repository. On main, the routed-level
+check reads every eco round from commit 94dc720 on. Before it, the check left
+the top's second clock eco unread, and those reports were clean on a rebuild
+of release 1.2.

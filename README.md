@@ -14,55 +14,12 @@ sample evaluators a lane.
 The routed lane is in `runs/images/fit_lane_routed.png`, and its clock tree in
 `runs/images/fit_lane_clock_tree.png`.
 
-## Status
-
-Release 1.2 is commit 5c9d6b0 (tag `v1.2`): from a clean clone of it,
-`make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
-release bars, and every own check passed (run record 14). Figures below come
-from that run unless a row names another record. Both levels are signed off
-in both modes at the slow, typical and fast corners, each corner on its own
-extraction (maximum RC at ss, minimum at ff), with their figures in
-`runs/signoff.csv`. Flat timing across both levels is clean in both modes at
-ss, tt and ff, and every lane port budget covers its flat arrival in all four
-instances.
-
-Since release 1.1 (commit 932e5ff, the design of release 1.0 at aa4c3e7),
-only the top's hold repair changed (run record 13). It now repairs only ends
-that miss hold, to 0 ns at global route and to 0.05 ns on the extraction after
-the clock ecos, pads no end that meets that, and repairs setup to the flat
-timing's margin once more after hold. The top's hold cells fell from 1,653
-to 127, within the release 1.1 target of 150, and its cell area from 137,887
-to 130,286 um2. What it cost: the top's hold slack at sign-off is +0.051 ns
-against +0.113 ns, and flat hold at ff +0.051 against +0.114 ns; the old
-figures came from padding. The lane is unchanged, and its power target of
-release 1.1 stays open (below).
-
-Release 1.1 added sign-off power by group for both levels and the review of
-the lane tree plan (`doc/design_review.rst`). A lane tree gated at the root of
-each group brought the lane from 31.5 to 23.9 to 26.5 mW, but spread its
-registers over 0.20 to 0.34 ns against the lane's 0.18 ns share of the skew,
-so it was not released; it stands on the branch `lane-gated-tree` (run
-record 11).
-
-After release 1.2, a fourth lane tree (run record 15, not released) took
-record 11's gated tree and balanced its leaves again on the routed
-extraction in three clock eco rounds: the lane then read 25.5 mW and spread
-its registers 0.131 ns in the slow view, within both the specification's
-0.18 ns and the 0.15 ns target, and passed sign-off but for the record
-check. The top built on it needed 311 hold cells against the target of 150,
-so it stands on the branch `lane-tree-eco` and the release keeps the lane
-of release 1.0. The routed-level check now reads every eco round; before
-commit 94dc720 it left the top's second clock eco unread (its reports were
-clean on a rebuild of release 1.2).
-
-The RTL was frozen at commit 578dd34. One change followed, at f0eafca, for a
-failing directed test (`+test=restart`); the specification lists it.
-
 ## Targets and results
 
-Estimates are marked: every figure on an SRAM path rests on the SRAMs'
-typical-only Liberty, and power and IR drop on 5 mW a SRAM, which no model
-gives.
+Every figure comes from run record 14, the release run of release 1.2 at
+commit 5c9d6b0, unless its row names another record. Estimates are marked:
+every figure on an SRAM path rests on the SRAMs' typical-only Liberty, and
+power and IR drop on 5 mW a SRAM, which no model gives.
 
 | target (the specification's) | limit | measured | record (commit) |
 |---|---|---|---|
@@ -79,7 +36,7 @@ gives.
 | lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 (d48ca59 lane, f8a0ee2 top) |
 | skew within clk across both levels | at most 0.6 ns | 0.353 ns (flat, ss) | 14 (5c9d6b0) |
 | skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target) | 09 (d48ca59 lane, f8a0ee2 top) |
-| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | `runs/budget_table.rst` (a9dbf2a), 14 (5c9d6b0) |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | budget table (a9dbf2a), 14 (5c9d6b0) |
 | static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 14 (5c9d6b0) |
 | static IR drop, both levels added | 3% a rail | 0.727% VDD, 0.665% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
 | mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 14 (5c9d6b0), CI |
@@ -97,21 +54,109 @@ the four lanes count as macros; the SRAMs' share is an estimate.
 | fit_lane | 16.0 mW | 7.2 mW | 8.4 mW | none | 31.5 mW |
 | itof_top | 7.6 mW | 5.0 mW | 2.1 mW | 210.4 mW (lanes 166.1, SRAMs 44.3) | 225.2 mW |
 
-## Releases 1.0, 1.1 and 1.2
+## Status
 
-| figure | 1.0 (aa4c3e7) | 1.1 (932e5ff) | 1.2 (5c9d6b0) |
-|---|---|---|---|
-| design and GDS | as built at aa4c3e7 | equal to 1.0 byte for byte | lane equal to 1.0; top with the new hold repair |
-| lane setup / hold at sign-off | +0.243 / +0.070 ns | +0.243 / +0.070 ns | +0.243 / +0.070 ns |
-| top setup / hold at sign-off | +0.389 / +0.113 ns | +0.389 / +0.113 ns | +0.376 / +0.051 ns |
-| flat setup at ss / hold at ff | +0.243 / +0.114 ns | +0.243 / +0.114 ns | +0.214 / +0.051 ns |
-| flat insertion / skew at ss | 5.140 / 0.381 ns | 5.140 / 0.381 ns | 5.008 / 0.353 ns |
-| top hold cells (target 150) | 1,653 | 1,653, open | 127, met |
-| top cell area | 137,887 um2 | 137,887 um2 | 130,286 um2 |
-| lane / top power | 31.5 / 225.4 mW | 31.5 / 225.4 mW | 31.5 / 225.2 mW |
-| power by group | not reported | both levels | both levels (above) |
-| lane power target 23.0 mW | none | open, three lane designs (record 11) | open, as in 1.1 |
-| lane tree plan review | none | nine cases (`doc/design_review.rst`) | as in 1.1 |
+The current release is release 1.2, commit 5c9d6b0. From a clean clone of
+it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
+release bars, and every own check passed (run record 14). Both levels are
+signed off in both modes at ss, tt and ff, each corner on its own extraction
+(maximum RC at ss, minimum at ff), with their figures in `runs/signoff.csv`.
+Flat timing across both levels is clean in both modes at the three corners,
+and every lane port budget covers its flat arrival in all four instances.
+
+Against release 1.1 (commit 932e5ff), only the top's hold repair changed
+(run record 13). It now repairs only the ends that miss hold and repairs
+setup again after it, which cut the top's hold cells from 1,653 to 127 and
+its cell area from 137,887 to 130,286 um2. The top's hold slack at sign-off
+fell from +0.113 to +0.051 ns, because the old margin came from padding. The
+lane is still the lane of release 1.0. Releases 1.0 to 1.2 and the builds
+that were not released are compared in Runs, section Releases (in `runs/`).
+
+## What is closed and what is open
+
+Closed:
+- Specification, interface, design review and integration notes (`doc/`).
+- Bit-accurate model (`model/`) and its generated vectors (`tests/cases/`).
+- RTL of both levels at full size (`rtl/`), and twelve testbench runs
+  (seventeen tests), bit-exact. The RTL was frozen at commit 578dd34, and one change
+  followed at f0eafca for a failing directed test (`+test=restart`), listed
+  in the Specification, section RTL freeze.
+- Constraints by mode and level (`constraints/`).
+- Both levels routed to GDS and signed off. The lane has a clock tree designed
+  from its floorplan. The top's routed clock taps are balanced again on their
+  own extraction by two eco stages, followed by a hold eco, a slew and load
+  eco and a patch of the routed wires' gaps under the least hole area.
+- Own scripts: floorplan check, routed-level check (router markers and
+  antennas of every routing stage and every eco round, slew and load, slack),
+  scan shift through all 20 chains, four-state reset check, equivalence of
+  each level's last netlist, flat timing with the stream port reference, the
+  budget table, the lane probes, the hand-off check and the top's hold-cell
+  count, each with its bad-input test.
+- The top's hold repair within the release 1.1 target: 127 cells against 150
+  (run records 13 and 14).
+
+Open (the first two stand in `signoff/pending` as `lane_clock_spread` and
+`lane_clock_power`):
+- The lane's registers spread 0.170 ns at ss in its slow view, against a
+  0.15 ns target, after three designs of its tree (run record 09). Leaves of
+  25 registers or more cannot close the last 0.05 to 0.15 ns within the
+  0.2 ns clock slew, and routing scatters each register by up to 0.05 ns.
+  The specification gives the lane 0.18 ns of the 0.6 ns skew within clk.
+- The lane's sign-off power is 31.5 mW against the release 1.1 target of
+  23.0 mW. Its tree clocks 886 gate copies and 130 feeds every cycle. Three
+  designs that gate at the groups' roots (run record 11) reached 23.9 to
+  26.5 mW, but a single gate cannot drive a group that spreads over 300 um
+  within the clock slew, so they copy the gate past two leaves, and no build
+  spread the registers less than 0.198 ns against the lane's 0.18 ns share.
+  A fourth design, the same tree balanced again on its routed extraction
+  (run record 15), reached 25.5 mW with a 0.131 ns spread, but the top built
+  on it needs 311 hold cells against 150, so it is not released. The builds
+  of run records 11 and 15 came from work that did not land in the
+  repository. The gate copies power up apart from the gate until the second
+  clock edge, so the lane's equivalence compares outputs from that edge on.
+- Weakness of the top's tree: its hold-cell count of 127 rests on where its
+  gates' taps fall. The clock ecos move a tap in steps of about 0.2 ns, and
+  the dispatcher's stage-to-stage and `cal_data` hold paths run between
+  taps, so a changed lane view moved the count to 311 with the same flow
+  (run record 15).
+- The top's hold margin at sign-off is +0.051 ns, and flat hold at ff
+  +0.051 ns. That is the hold eco's 0.05 ns aim on the extraction, with
+  nothing kept in hand beyond it (release 1.1 read +0.113 ns from padding).
+  The lane's input hold margin is 70 ps at ff against the budget's 0 ns
+  minimum input delay.
+- Seven mutant survivors change no output under any input. The
+  specification, section Mutants that no port shows, gives each reason, and
+  the sign-off's prover does not decide them.
+- The flow repairs at the slow and fast corners only. Flat timing and
+  sign-off check the typical corner.
+- Not measured: current density, the density rules (not asked for).
+- The lane probes (finish loads, job order, commit pass) look inside the
+  design, so the sign-off bench leaves them out. `make lane-probes` runs them.
+- The locked cell counts are 44,000 a lane and 40,000 at the top, twice the
+  specification's planned sizes of about 22,000 cells a lane and 20,000 cells
+  of top logic (Specification, section Floorplan). No check fails on them.
+
+## Building and testing
+
+The project needs these installed tools: the machine's `signoff` command,
+which is the project's sign-off (only SIGNOFF PASS is signed off), the
+synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst` (with their versions and which one runs each step),
+OpenROAD, KLayout, Verilator and Python 3.
+
+- `make ci` runs every check that a landing must pass (the test command); a
+  clean clone of f3a59ea passed its 25 steps in about 16 minutes.
+- `make signoff` rebuilds every level to its GDS, runs the sign-off of each
+  level with the release bars, and the own checks (scan shift, four-state
+  reset, equivalence, floorplan, lane probes, hand-off check, the top's hold
+  cells, flat timing and the budget table).
+- `make lane` and `make top` build each level to its GDS in `build/`.
+- `make handoff`, `make check-floorplan`, `make equiv`, `make scan-shift`,
+  `make reset-x`, `make flat-timing`, `make budget-table`, `make lane-probes`,
+  `make hold-cells` and `make early`, each with a `-bad` variant where it
+  applies.
+- `signoff run signoff/fit_lane.toml`, then `signoff run signoff/itof_top.toml`,
+  run the whole sign-off (about 11 and 12 minutes).
 
 ## Hand-off
 
@@ -133,87 +178,5 @@ built from. Nothing built is committed.
 `make handoff-check` reads the LEF, Liberty and netlists of each level back
 together and fails on any pin that disagrees, and reads each SDC back alone.
 The flat timing reports are built whole into `build/flat/` by
-`make flat-timing`. `doc/integration.rst` is written for the chip's
-integrator.
-
-## What is closed and what is open
-
-Closed:
-- Specification, interface, design review and integration notes (`doc/`).
-- Bit-accurate model (`model/`) and its generated vectors (`tests/cases/`).
-- RTL of both levels at full size (`rtl/`); twelve testbench runs (seventeen
-  tests), bit-exact.
-- Constraints by mode and level (`constraints/`).
-- Both levels routed to GDS and signed off. The lane has a clock tree designed
-  from its floorplan. The top's routed clock taps are balanced again on their
-  own extraction by two eco stages, followed by a hold eco, a slew and load
-  eco and a patch of the routed wires' gaps under the least hole area.
-- Own scripts: floorplan check, routed-level check (router markers and
-  antennas of every routing stage, slew and load, slack), scan shift through
-  all 20 chains, four-state reset check, equivalence of each level's last
-  netlist, flat timing with the stream port reference, the budget table, the
-  lane probes, the hand-off check and the top's hold-cell count, each with
-  its bad-input test.
-- The top's hold repair within the release 1.1 target: 127 cells against 150
-  (run records 13 and 14).
-
-Open:
-- The lane's registers spread 0.170 ns at ss in its slow view, against a
-  0.15 ns target, after three designs of its tree (run record 09, listed in
-  `signoff/pending`). Leaves of 25 registers or more cannot close the last
-  0.05 to 0.15 ns within the 0.2 ns clock slew, and routing scatters each
-  register by up to 0.05 ns. The specification gives the lane 0.18 ns of the
-  0.6 ns skew within clk.
-- The lane's sign-off power is 31.5 mW against the release 1.1 target of
-  23.0 mW (listed in `signoff/pending`). Its tree clocks 886 gate copies and
-  130 feeds every cycle. Three designs that gate at the groups' roots (run
-  record 11) reached 23.9 to 26.5 mW, but a single gate cannot drive a group
-  that spreads over 300 um within the clock slew, so they copy the gate past
-  two leaves, and no build spread the registers less than 0.198 ns against the
-  lane's 0.18 ns share. A fourth design, the same tree balanced again on its
-  routed extraction (run record 15), reached 25.5 mW with a 0.131 ns spread,
-  but is not released (next item). The gate copies power up apart from the
-  gate until the second clock edge, so the lane's equivalence compares
-  outputs from that edge on.
-- Weakness of the top's tree: its hold-cell count of 127 rests on where its
-  gates' taps fall. The clock ecos move a tap in steps of about 0.2 ns, and
-  the dispatcher's stage-to-stage and `cal_data` hold paths run between
-  taps, so a changed lane view moved the count to 311 with the same flow
-  (run record 15).
-- The top's hold margin at sign-off is +0.051 ns, and flat hold at ff
-  +0.051 ns: the hold eco's 0.05 ns aim on the extraction, with nothing kept
-  in hand beyond it (release 1.1 read +0.113 ns from padding). The lane's
-  input hold margin is 70 ps at ff against the budget's 0 ns minimum input
-  delay.
-- Seven mutant survivors change no output under any input; the
-  specification, section Mutants that no port shows, gives each reason, and
-  the sign-off's prover does not decide them.
-- The flow repairs at the slow and fast corners only; flat timing and
-  sign-off check the typical corner.
-- Not measured: current density, the density rules (not asked for).
-- The lane probes (finish loads, job order, commit pass) look inside the
-  design, so the sign-off bench leaves them out; `make lane-probes` runs them.
-- Limits: the locked cells figures (44,000 a lane, 40,000 at the top) are
-  twice the statement of work's estimates; nothing fails on them.
-
-## Building and testing
-
-The project needs these installed tools: the `signoff` command, which is the
-project's sign-off (only SIGNOFF PASS is signed off), the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst` (with their
-versions and which one runs each step), OpenROAD, KLayout, Verilator and
-Python 3.
-
-- `make ci` runs every check that a landing must pass (the test command); a
-  clean clone of f3a59ea passed its 25 steps in about 16 minutes.
-- `make signoff` rebuilds every level to its GDS, runs the sign-off of each
-  level with the release bars, and the own checks (scan shift, four-state
-  reset, equivalence, floorplan, lane probes, hand-off check, the top's hold
-  cells, flat timing and the budget table).
-- `make lane` and `make top` build each level to its GDS in `build/`.
-- `make handoff`, `make check-floorplan`, `make equiv`, `make scan-shift`,
-  `make reset-x`, `make flat-timing`, `make budget-table`, `make lane-probes`,
-  `make hold-cells`,
-  `make early`, each with a `-bad` variant where it applies.
-- `signoff run signoff/fit_lane.toml`, then `signoff run signoff/itof_top.toml`,
-  run the whole sign-off (about 11 and 12 minutes).
+`make flat-timing`. The chip's integrator finds the block's pins, views,
+clocks and resets in the Integration notes (`doc/`).

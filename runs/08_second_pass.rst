@@ -1,5 +1,5 @@
 Second pass: rebudget, top clocks, placement and scan chain ends
-===============================================================
+================================================================
 
 Both levels rebuilt from commit 8010ee3 (``make lane top``, 8 threads, about
 six minutes), then the lane's and the top's whole sign-off, flat timing and
@@ -16,15 +16,15 @@ The first flat run (record 07) left four of five lane port groups over their
 first budgets. The budgets are now set from the arrivals with about 0.5 ns to
 spare, and the lane holds its own side within what is left of 9.7 ns:
 
-==========================  ===  =====  =====  ==================  =================
-port group                  dir  first  now    lane keeps (needs)  flat, worst lane
-==========================  ===  =====  =====  ==================  =================
-job and template buses      in   3.0    6.5    3.2 (2.9)           5.37 (u_lane3)
-``job_ready``, ``tpl_busy``  out  5.0    6.5    3.2 (1.5)           5.45 (u_lane3)
-result bus                  out  5.0    6.5    3.2 (1.2)           5.73 (u_lane3)
-``res_ready``               in   4.0    4.0    5.7 (4.2)           2.47 (u_lane3)
-``rst_n``                   in   4.0    5.5    4.2 (2.6)           4.50 (u_lane3)
-==========================  ===  =====  =====  ==================  =================
+============================  ===  =====  =====  ==================  =================
+port group                    dir  first  now    lane keeps (needs)  flat, worst lane
+============================  ===  =====  =====  ==================  =================
+job and template buses        in   3.0    6.5    3.2 (2.9)           5.37 (u_lane3)
+``job_ready``, ``tpl_busy``   out  5.0    6.5    3.2 (1.5)           5.45 (u_lane3)
+result bus                    out  5.0    6.5    3.2 (1.2)           5.73 (u_lane3)
+``res_ready``                 in   4.0    4.0    5.7 (4.2)           2.47 (u_lane3)
+``rst_n``                     in   4.0    5.5    4.2 (2.6)           4.50 (u_lane3)
+============================  ===  =====  =====  ==================  =================
 
 The attempt withdrawn in record 07 read a clock-to-pin arc of 7.46 ns from
 the lane's view, which the view gives only at the load of a long unbuffered

@@ -109,10 +109,11 @@ sizes. A picture of the third design's upper tree (root, trunk, arms and taps
 kept, lower nets left out) is ``images/lane_tree_gated.png``.
 
 Since design 3 spends more of the skew within ``clk`` than the lane's 0.18 ns
-share, release 1.1 keeps the tree of release 1.0. The design stands on the
-branch ``lane-gated-tree`` for a later pass, which would need a measured
-choice of each cell's form on the routed extraction, as the top's clock eco
-does for its taps, and fewer copies.
+share, release 1.1 keeps the tree of release 1.0. The three designs were
+built from work that did not land in the repository, so none of their tree
+scripts is in it. A later pass would need a measured choice of each cell's
+form on the routed extraction, as the top's clock eco does for its taps, and
+fewer copies.
 
 The top's hold buffers
 ----------------------

@@ -10,22 +10,23 @@ top's clock ecos do for its taps. This record is that attempt, the fourth
 at the lane's clock power. It met the spread, with room, and took the
 lane to 25.5 mW, but the top built on that lane needs 311 hold cells against
 the 150 of release 1.1's target, which release 1.2 meets with 127. It is not
-released; it stands on the branch ``lane-tree-eco``, whose head 9f16dbf
-follows main's 94dc720. The figures below come from a build of its commit
-0430ed5; 9f16dbf changes only the wording of one log line.
+released. Its builds came from work that did not land in the repository.
+That work started from main's 94dc720, and the figures below come from one
+build of it.
 
 What was built
 --------------
 
-The tree stage is record 11's design 3 as it stands on the branch
-``lane-gated-tree``: an inverter tree from the north-centre pin to 47 taps,
+The tree stage is record 11's design 3, from work that did not land in the
+repository either. It is an inverter tree from the north-centre pin to 47 taps,
 584 clock gates (240 gates and 344 copies, each driving at most two leaves
 within 150 um), 107 plain stand-ins, 993 leaves and 476 delay cells from
 the tree stage's balance on placement estimates.
 
-Three clock eco stages follow the route stage (``flow/fit_lane/clock_eco.tcl``,
-``clock_eco2.tcl`` and ``clock_eco3.tcl``, each sourcing
-``flow/fit_lane/leaf_balance.tcl``). Each round reads the previous
+Three clock eco stages follow the route stage, each sourcing one leaf
+balance script. That work named them ``clock_eco.tcl``, ``clock_eco2.tcl``,
+``clock_eco3.tcl`` and ``leaf_balance.tcl`` under ``flow/fit_lane/``, and
+none of them is in the repository. Each round reads the previous
 checkpoint's own extraction at ss with maximum RC and measures every leaf as
 the latest of its registers; a leaf's registers lie within 8 ps of each
 other. It then:
@@ -55,8 +56,8 @@ final     2.000 to 2.137       \-           \-                      \-
 
 A picture of the routed upper tree (root, trunk, arms and the taps' nets
 to the gates and stand-ins, the shorter nets left out) is
-``images/lane_tree_routed_balance.png``, drawn by
-``scripts/clock_picture.tcl`` from the branch.
+``images/lane_tree_routed_balance.png``, drawn by that work's version of
+``scripts/clock_picture.tcl``.
 
 Two builds on the way, read the same way: the first round alone, without the
 gate step, left the slow view's spread at 0.230 ns; three rounds with the

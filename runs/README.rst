@@ -58,9 +58,9 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 14   5c9d6b0  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
 14   5c9d6b0  itof_top  release       +0.376   0        +0.051   0         0      130,286      PASS
 14   5c9d6b0  both      flat, ss      +0.214   0        +0.051   \-        \-     \-           flat
-15   0430ed5  fit_lane  sign-off      +0.202   0        +0.046   0         0      428,761      25.5 mW
-15   0430ed5  itof_top  route         +0.357   0        +0.050   0         0      \-           311 hold
-15   0430ed5  both      flat, ss      +0.289   0        +0.050   \-        \-     \-           attempt 4
+15   \-       fit_lane  sign-off      +0.202   0        +0.046   0         0      428,761      25.5 mW
+15   \-       itof_top  route         +0.357   0        +0.050   0         0      \-           311 hold
+15   \-       both      flat, ss      +0.289   0        +0.050   \-        \-     \-           attempt 4
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -79,7 +79,8 @@ cells of attempts 2 and 3, and the flat rows their flat timing. In record 14,
 record 15, the lane row is sign-off without ``--release`` (all passed but
 the record check), the top row the flow's own final timing with its 311
 hold cells, and the flat row the fourth lane tree's flat timing (not
-released). Records:
+released). The builds of records 11 and 15 came from work that did not land
+in the repository, so their rows name no commit. Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst

@@ -29,7 +29,10 @@ TOP_SDC = constraints/itof_top_func.sdc
 LANE_PARAMETERS ?=
 LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.lib \
              $(LANE)/results/fit_lane_tt_025C_1v80.lib $(LANE)/results/fit_lane_ff_n40C_1v95.lib
-COMMON_TCL = $(wildcard flow/common/*.tcl)
+# The eco procedures are an input of the eco stages alone, so that a change to
+# them reruns no stage before the ecos.
+ECO_TCL = flow/common/eco.tcl
+COMMON_TCL = $(filter-out $(ECO_TCL),$(wildcard flow/common/*.tcl))
 
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
 TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco drv_eco eco
@@ -233,7 +236,6 @@ top_input_stitch = $(TOP)/results/global_place.odb
 top_input_place = $(TOP)/results/stitch.odb
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
-ECO_TCL = flow/itof_top/eco_common.tcl
 top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl $(ECO_TCL)
 top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl \
                        $(ECO_TCL)

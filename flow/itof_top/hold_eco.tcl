@@ -2,7 +2,7 @@ set checkpoint clock_eco2
 set corners {slow fast}
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl
-source $::env(FLOW_DIR)/itof_top/eco_common.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 run_hook hold_eco
 
 set_routing_layers -signal met1-met5 -clock met3-met5

@@ -43,14 +43,14 @@ proc routed_repair {command} {
 # Routes what an eco left unrouted, with its own router and antenna reports,
 # and fills the layout again. Metal fill is taken out first, so that it does
 # not stand in the way of the new wires.
-proc eco_route {name} {
+proc eco_route {name {top_layer met5}} {
     set block [ord::get_db_block]
     foreach fill [$block getFills] {
         odb::dbFill_destroy $fill
     }
     detailed_route \
         -bottom_routing_layer met1 \
-        -top_routing_layer met5 \
+        -top_routing_layer $top_layer \
         -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1

@@ -34,7 +34,7 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
 ECO_TCL = flow/common/eco.tcl
 COMMON_TCL = $(filter-out $(ECO_TCL),$(wildcard flow/common/*.tcl))
 
-LANE_STAGES = floorplan scan pdn global_place stitch place cts route
+LANE_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 clock_eco3
 TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco drv_eco eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
@@ -55,9 +55,12 @@ all: lane top
 # A stamp holds the hashes of a step's inputs and is rewritten only when they
 # change, so a step reruns on new content and not on new dates. A stage's
 # inputs include the router's hooks that it sources (tools/hooks): the one of
-# its name, the lane's placement reports, and the clock eco's in both ecos.
+# its name, the lane's placement reports, and the clock eco's in both of the
+# top's clock ecos. The lane's clock ecos source hooks named lane_STAGE, since
+# the top's first clock eco has the name of the lane's first.
 stage_hooks = $(wildcard tools/hooks/$(1).tcl $(if $(filter place,$(1)),tools/hooks/place_reports.tcl) \
                          $(if $(filter clock_eco2,$(1)),tools/hooks/clock_eco.tcl))
+lane_stage_hooks = $(if $(filter clock_eco%,$(1)),$(wildcard tools/hooks/lane_$(1).tcl),$(call stage_hooks,$(1)))
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@scripts/hash_inputs.sh $@ $(filter-out FORCE,$^) $(HASH_EXTRA)
@@ -133,9 +136,15 @@ lane_input_stitch = $(LANE)/results/global_place.odb
 lane_input_place = $(LANE)/results/stitch.odb
 lane_input_cts = $(LANE)/results/place.odb
 lane_input_route = $(LANE)/results/cts.odb $(LANE_FILL)
+lane_input_clock_eco = $(LANE)/results/route.odb $(LANE)/results/route_ss_100C_1v60.spef \
+                       flow/fit_lane/leaf_balance.tcl $(ECO_TCL)
+lane_input_clock_eco2 = $(LANE)/results/clock_eco.odb $(LANE)/results/clock_eco_ss_100C_1v60.spef \
+                        flow/fit_lane/leaf_balance.tcl $(ECO_TCL)
+lane_input_clock_eco3 = $(LANE)/results/clock_eco2.odb $(LANE)/results/clock_eco2_ss_100C_1v60.spef \
+                        flow/fit_lane/leaf_balance.tcl $(ECO_TCL)
 
 define lane_stage
-$(LANE)/stamps/$(1).hash: flow/fit_lane/$(1).tcl $(COMMON_TCL) $(LANE_SDC) $(call stage_hooks,$(1)) $(lane_input_$(1))
+$(LANE)/stamps/$(1).hash: flow/fit_lane/$(1).tcl $(COMMON_TCL) $(LANE_SDC) $(call lane_stage_hooks,$(1)) $(lane_input_$(1))
 $(LANE)/results/$(1).odb: $(LANE)/stamps/$(1).hash
 	env $(lane_env) $(PNR) flow/fit_lane/$(1).tcl > $(LANE)/logs/$(1).log 2>&1 \
 	    || (tail -20 $(LANE)/logs/$(1).log; exit 1)
@@ -148,7 +157,7 @@ $(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(stage))))
 # The final database and DEF come from the router, the GDS from KLayout, which
 # puts the kit's cell layouts into the routed DEF.
 LANE_GDS = $(LANE)/results/final.gds
-$(LANE)/stamps/finish.hash: flow/fit_lane/finish.tcl $(COMMON_TCL) $(LANE_SDC) $(call stage_hooks,finish) $(LANE)/results/route.odb
+$(LANE)/stamps/finish.hash: flow/fit_lane/finish.tcl $(COMMON_TCL) $(LANE_SDC) $(call stage_hooks,finish) $(LANE)/results/clock_eco3.odb
 $(LANE)/results/final.odb: $(LANE)/stamps/finish.hash
 	env $(lane_env) $(PNR) flow/fit_lane/finish.tcl > $(LANE)/logs/finish.log 2>&1 \
 	    || (tail -20 $(LANE)/logs/finish.log; exit 1)
@@ -192,6 +201,18 @@ $(eval $(call eco_extraction,clock_eco2,ss_100C_1v60))
 $(eval $(call eco_extraction,clock_eco2,ff_n40C_1v95))
 $(eval $(call eco_extraction,hold_eco,ss_100C_1v60))
 $(eval $(call eco_extraction,hold_eco,ff_n40C_1v95))
+
+# The lane's routed tree is balanced by three rounds, each on the slow
+# extraction of the checkpoint before: $(call lane_eco_extraction,CHECKPOINT,CORNER)
+define lane_eco_extraction
+$(LANE)/results/$(1)_$(2).spef: $(LANE)/results/$(1).odb flow/common/extract.tcl
+	env LAYOUT_LEFS="$(TECH_LEF) $(SC_LEF)" LAYOUT_DEF=$(LANE)/results/$(1).def \
+	    EXTRACT_RULES=$(RCX_RULES).$(rc_$(2)).calibre SPEF_OUT=$$@ openroad -exit -no_splash flow/common/extract.tcl \
+	    > $(LANE)/logs/extract_$(1)_$(2).log 2>&1 || (tail -20 $(LANE)/logs/extract_$(1)_$(2).log; exit 1)
+endef
+$(eval $(call lane_eco_extraction,route,ss_100C_1v60))
+$(eval $(call lane_eco_extraction,clock_eco,ss_100C_1v60))
+$(eval $(call lane_eco_extraction,clock_eco2,ss_100C_1v60))
 
 # ROUTED REPORTS
 # Slack, latency and electrical reports of each level's final database, the

@@ -35,7 +35,7 @@ COMMON_TCL = $(wildcard flow/common/*.tcl)
 # tree of inverters) or copies (release 1.2's gate copy beside every leaf).
 LANE_TREE ?= gated
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
-TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco drv_eco eco
+TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 clock_eco3 hold_eco drv_eco eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 lane_env = DESIGN_NAME=fit_lane LANE_TREE=$(LANE_TREE) RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
@@ -57,7 +57,7 @@ all: lane top
 # inputs include the router's hooks that it sources (tools/hooks): the one of
 # its name, the lane's placement reports, and the clock eco's in both ecos.
 stage_hooks = $(wildcard tools/hooks/$(1).tcl $(if $(filter place,$(1)),tools/hooks/place_reports.tcl) \
-                         $(if $(filter clock_eco2,$(1)),tools/hooks/clock_eco.tcl))
+                         $(if $(filter clock_eco2 clock_eco3,$(1)),tools/hooks/clock_eco.tcl))
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@scripts/hash_inputs.sh $@ $(filter-out FORCE,$^) $(HASH_EXTRA)
@@ -186,10 +186,8 @@ $(TOP)/results/$(1)_$(2).spef: $(TOP)/results/$(1).odb flow/common/extract.tcl $
 	    EXTRACT_RULES=$(RCX_RULES).$(rc_$(2)).calibre SPEF_OUT=$$@ openroad -exit -no_splash flow/common/extract.tcl \
 	    > $(TOP)/logs/extract_$(1)_$(2).log 2>&1 || (tail -20 $(TOP)/logs/extract_$(1)_$(2).log; exit 1)
 endef
-$(eval $(call eco_extraction,route,ss_100C_1v60))
-$(eval $(call eco_extraction,clock_eco,ss_100C_1v60))
-$(eval $(call eco_extraction,clock_eco2,ss_100C_1v60))
-$(eval $(call eco_extraction,clock_eco2,ff_n40C_1v95))
+$(foreach checkpoint,route clock_eco clock_eco2 clock_eco3,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+    $(eval $(call eco_extraction,$(checkpoint),$(corner)))))
 $(eval $(call eco_extraction,hold_eco,ss_100C_1v60))
 $(eval $(call eco_extraction,hold_eco,ff_n40C_1v95))
 
@@ -237,14 +235,19 @@ top_input_place = $(TOP)/results/stitch.odb
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
 ECO_TCL = flow/itof_top/eco_common.tcl
-top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl $(ECO_TCL)
-top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl \
-                       $(ECO_TCL)
-top_input_hold_eco = $(TOP)/results/clock_eco2.odb $(TOP)/results/clock_eco2_ss_100C_1v60.spef \
-                     $(TOP)/results/clock_eco2_ff_n40C_1v95.spef $(ECO_TCL)
+eco_spefs = $(TOP)/results/$(1)_ss_100C_1v60.spef $(TOP)/results/$(1)_ff_n40C_1v95.spef
+top_input_clock_eco = $(TOP)/results/route.odb $(call eco_spefs,route) flow/itof_top/clock_balance.tcl $(ECO_TCL)
+top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(call eco_spefs,clock_eco) $(TOP)/results/clock_eco_offsets.txt \
+                       flow/itof_top/clock_balance.tcl $(ECO_TCL)
+top_input_clock_eco3 = $(TOP)/results/clock_eco2.odb $(call eco_spefs,clock_eco2) $(TOP)/results/clock_eco2_offsets.txt \
+                       flow/itof_top/clock_balance.tcl $(ECO_TCL)
+top_input_hold_eco = $(TOP)/results/clock_eco3.odb $(call eco_spefs,clock_eco3) $(ECO_TCL)
 top_input_drv_eco = $(TOP)/results/hold_eco.odb $(TOP)/results/hold_eco_ss_100C_1v60.spef \
                     $(TOP)/results/hold_eco_ff_n40C_1v95.spef $(ECO_TCL)
 top_input_eco = $(TOP)/results/drv_eco.odb $(TOP)/results/route_holes.txt
+
+# Each clock eco round writes the taps' hold offsets beside its database.
+$(TOP)/results/%_offsets.txt: $(TOP)/results/%.odb ;
 
 # HOLES
 # The router can close a loop of one net around a gap under the layer's least

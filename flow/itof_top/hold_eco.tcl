@@ -1,4 +1,4 @@
-set checkpoint clock_eco2
+set checkpoint clock_eco3
 set corners {slow fast}
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common/load.tcl

@@ -22,24 +22,14 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt
 # then keeps every buffer, the ports' too, and aims 0.15 ns past zero, since
 # flat timing through the lanes' netlists read up to 70 ps less than their
 # views.
-# Hold is repaired here only where it misses on the estimate, to 0 ns. The
-# clock ecos move the taps after routing and the hold eco repairs on the
-# extraction what they leave, so a margin here is spent on ends that meet hold
-# in the end (run record 13: a 0.15 ns margin here added 1,084 cells). A
-# router whose hold repair keeps more in hand than the aim names the option
-# that stops it in its hook (hold_repair_options).
-# Hold repair may take setup slack down to zero on the top's own view, where
-# flat timing needs the 0.15 ns above: a delay that it put on the result_ready
-# port left flat setup at ss 52 ps short (run record 13). Setup is repaired
-# to that margin once more after it, and every hold buffer stays.
-if {![info exists ::hold_repair_options]} {
-    set ::hold_repair_options {}
-}
+# Hold is not repaired here. The clock ecos after routing move every tap, by
+# up to 0.58 ns from the tree stage's estimate, and set the taps whose ends
+# capture from other taps early, so hold is repaired once, by the hold eco, on
+# the extraction of the balanced tree. Repaired here, the same top took 117 to
+# 213 cells depending on the lane's view (run records 14 and 15).
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.15
-repair_timing -hold -hold_margin 0.0 {*}$::hold_repair_options
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 0.15
 detailed_placement
 check_placement
@@ -51,8 +41,8 @@ global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
 
 # SLEW AND LOAD ONCE MORE
-# Hold and antenna repair add buffers after the repair above, some at the far
-# end of nets that cross the row of lanes, and sign-off's maximum-RC extraction
+# Antenna repair loads nets with diodes after the repair above, some at the
+# far end of nets that cross the row of lanes, and sign-off's maximum-RC extraction
 # read up to 2.5 ns of slew there. Slew and load are repaired again on the nets
 # as they now stand, and antennas after that on the new nets.
 global_route -start_incremental
@@ -73,7 +63,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 # routing left timing within 5% of the period.
 set worst_setup [expr {[sta::worst_slack_scene [lindex [sta::scenes] 0] max] * 1e9}]
 set worst_hold [expr {[sta::worst_slack_scene [lindex [sta::scenes] 1] min] * 1e9}]
-if {$worst_setup < -0.5 || $worst_hold < -0.05} {
+if {$worst_setup < -0.5 || $worst_hold < -0.5} {
     utl::error FLW 200 [format "global route leaves setup %.3f ns and fast hold %.3f ns" $worst_setup $worst_hold]
 }
 save_checkpoint global_route

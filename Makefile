@@ -45,7 +45,7 @@ else
 LANE_STAGES += clock_eco clock_eco2 clock_eco3
 LANE_LAST = clock_eco3
 endif
-TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 hold_eco drv_eco eco
+TOP_STAGES = floorplan scan pdn global_place stitch place cts route clock_eco clock_eco2 clock_eco3 hold_eco drv_eco eco
 
 level_dirs = RESULTS_DIR=$(BUILD)/$(1)/results REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 lane_env = DESIGN_NAME=fit_lane LANE_TREE=$(LANE_TREE) RESET_PORTS=rst_n SDC_FILE=$(LANE_SDC) NETLIST=$(LANE)/results/synth.v \
@@ -69,7 +69,7 @@ all: lane top
 # top's clock ecos. The lane's clock ecos source hooks named lane_STAGE, since
 # the top's first clock eco has the name of the lane's first.
 stage_hooks = $(wildcard tools/hooks/$(1).tcl $(if $(filter place,$(1)),tools/hooks/place_reports.tcl) \
-                         $(if $(filter clock_eco2,$(1)),tools/hooks/clock_eco.tcl))
+                         $(if $(filter clock_eco2 clock_eco3,$(1)),tools/hooks/clock_eco.tcl))
 lane_stage_hooks = $(if $(filter clock_eco%,$(1)),$(wildcard tools/hooks/lane_$(1).tcl),$(call stage_hooks,$(1)))
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -205,10 +205,8 @@ $(TOP)/results/$(1)_$(2).spef: $(TOP)/results/$(1).odb flow/common/extract.tcl $
 	    EXTRACT_RULES=$(RCX_RULES).$(rc_$(2)).calibre SPEF_OUT=$$@ openroad -exit -no_splash flow/common/extract.tcl \
 	    > $(TOP)/logs/extract_$(1)_$(2).log 2>&1 || (tail -20 $(TOP)/logs/extract_$(1)_$(2).log; exit 1)
 endef
-$(eval $(call eco_extraction,route,ss_100C_1v60))
-$(eval $(call eco_extraction,clock_eco,ss_100C_1v60))
-$(eval $(call eco_extraction,clock_eco2,ss_100C_1v60))
-$(eval $(call eco_extraction,clock_eco2,ff_n40C_1v95))
+$(foreach checkpoint,route clock_eco clock_eco2 clock_eco3,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,\
+    $(eval $(call eco_extraction,$(checkpoint),$(corner)))))
 $(eval $(call eco_extraction,hold_eco,ss_100C_1v60))
 $(eval $(call eco_extraction,hold_eco,ff_n40C_1v95))
 
@@ -267,11 +265,11 @@ top_input_stitch = $(TOP)/results/global_place.odb
 top_input_place = $(TOP)/results/stitch.odb
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
-top_input_clock_eco = $(TOP)/results/route.odb $(TOP)/results/route_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl $(ECO_TCL)
-top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(TOP)/results/clock_eco_ss_100C_1v60.spef flow/itof_top/clock_balance.tcl \
-                       $(ECO_TCL)
-top_input_hold_eco = $(TOP)/results/clock_eco2.odb $(TOP)/results/clock_eco2_ss_100C_1v60.spef \
-                     $(TOP)/results/clock_eco2_ff_n40C_1v95.spef $(ECO_TCL)
+eco_spefs = $(TOP)/results/$(1)_ss_100C_1v60.spef $(TOP)/results/$(1)_ff_n40C_1v95.spef
+top_input_clock_eco = $(TOP)/results/route.odb $(call eco_spefs,route) flow/itof_top/clock_balance.tcl $(ECO_TCL)
+top_input_clock_eco2 = $(TOP)/results/clock_eco.odb $(call eco_spefs,clock_eco) flow/itof_top/clock_balance.tcl $(ECO_TCL)
+top_input_clock_eco3 = $(TOP)/results/clock_eco2.odb $(call eco_spefs,clock_eco2) flow/itof_top/clock_balance.tcl $(ECO_TCL)
+top_input_hold_eco = $(TOP)/results/clock_eco3.odb $(call eco_spefs,clock_eco3) $(ECO_TCL)
 top_input_drv_eco = $(TOP)/results/hold_eco.odb $(TOP)/results/hold_eco_ss_100C_1v60.spef \
                     $(TOP)/results/hold_eco_ff_n40C_1v95.spef $(ECO_TCL)
 top_input_eco = $(TOP)/results/drv_eco.odb $(TOP)/results/route_holes.txt

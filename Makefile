@@ -492,8 +492,9 @@ lane-probes-bad: $(SRAM_MODEL)
 
 # HOLD CELLS
 # The cells that hold repair left in the top's final netlist, against the
-# 150 of release 1.1's target. The -bad target passes only when the count
-# fails on a netlist cut short and on a limit one under the count.
+# 150 of release 1.1's target, which release 1.3 keeps. The -bad target
+# passes only when the count fails on a netlist cut short and on a limit one
+# under the count.
 HOLD_CELLS_MAX = 150
 hold_cells = python3 scripts/hold_cells.py --top itof_top --max $(2) --netlist $(1)
 hold-cells: $(TOP)/results/final.v
@@ -506,7 +507,15 @@ hold-cells-bad: $(TOP)/results/final.v
 	count=$$($(call hold_cells,$<,100000) | sed -n 's/^hold cells: \([0-9]*\) added.*/\1/p'); \
 	    test -n "$$count" && test "$$count" -gt 0 && ! $(call hold_cells,$<,$$((count - 1)))
 
-.PHONY: hold-cells hold-cells-bad
+# The top's hold repair must not rest on the lane's timing view, so the same
+# top flow is built on release 1.2's lane too, in a folder of its own, and
+# held to the same count.
+COPIES_BUILD = $(BUILD)/copies
+hold-cells-copies:
+	$(MAKE) BUILD=$(COPIES_BUILD) LANE_TREE=copies top
+	$(MAKE) BUILD=$(COPIES_BUILD) LANE_TREE=copies hold-cells
+
+.PHONY: hold-cells hold-cells-bad hold-cells-copies
 
 # FLAT TIMING
 # Both levels are timed flat, with the lane's routed netlist and parasitics in

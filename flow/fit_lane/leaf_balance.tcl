@@ -418,6 +418,81 @@ proc leaf_slew_pins {leaf} {
     return $pins
 }
 
+# SECOND DELAY
+# A leaf of few registers below an early tap stays early at its latest form,
+# one clock buffer and its delay cell: the cell has no room to grow where it
+# stands, and no other form is later within the slew. Such a leaf tries a
+# second delay cell in front of its own, in the nearest gap, with each of
+# its sizes behind both.
+proc add_front {leaf master} {
+    set delay [dict get $::delays $leaf]
+    set box [$delay getBBox]
+    set width [[$::db findMaster $master] getWidth]
+    set place [free_place [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width]
+    if {$place eq ""} {
+        return ""
+    }
+    set name clk_delay_${::eco_result}_[incr ::delay_count]
+    set front [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $front setOrient [dict get $::row_orients [lindex $place 1]]
+    $front setLocation {*}$place
+    $front setPlacementStatus PLACED
+    occupy $front
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    set input [input_pin $delay]
+    set upstream [$input getNet]
+    [output_pin $front] connect $net
+    [input_pin $front] connect $upstream
+    $input disconnect
+    $input connect $net
+    return $front
+}
+
+proc remove_front {leaf front} {
+    set input [input_pin [dict get $::delays $leaf]]
+    set net [$input getNet]
+    $input disconnect
+    $input connect [[input_pin $front] getNet]
+    release $front
+    odb::dbInst_destroy $front
+    odb::dbNet_destroy $net
+}
+
+proc try_front {leaf siblings slew_limit} {
+    set pins [dict get $::registers $leaf]
+    set current [[$leaf getMaster] getName]
+    set best_distance [expr {abs([latest $pins] - $::center)}]
+    set best ""
+    foreach master {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1} {
+        set front [add_front $leaf $master]
+        if {$front eq ""} continue
+        foreach size $::leaf_sizes {
+            if {![resize $leaf sky130_fd_sc_hd__$size]} continue
+            set distance [expr {abs([latest $pins] - $::center)}]
+            set slew [worst_slew [concat [leaf_slew_pins $leaf] [list [timer_pin [input_pin $front]]]]]
+            if {$distance >= $best_distance - 0.002 || $slew > $slew_limit} continue
+            set kept 1
+            foreach sibling $siblings {
+                if {[distance_out [latest [dict get $::registers $sibling]]] > 0.0} {
+                    set kept 0
+                }
+            }
+            if {$kept} {
+                set best [list $master sky130_fd_sc_hd__$size]
+                set best_distance $distance
+            }
+        }
+        remove_front $leaf $front
+    }
+    if {$best eq ""} {
+        resize $leaf $current
+        return ""
+    }
+    resize $leaf [lindex $best 1]
+    add_front $leaf [lindex $best 0]
+}
+
 # Leaves under one gate load its net, so they are tried in batches of one
 # leaf a parent, each batch keeping its choice before the next.
 set remaining [lmap leaf $leaves {
@@ -437,6 +512,7 @@ foreach leaf $remaining {
         [dict get $delays $leaf] setDoNotTouch 0
     }
 }
+set fronts 0
 dict for {index batch} $batches {
     foreach leaf $batch {
         set pins [dict get $registers $leaf]
@@ -465,6 +541,13 @@ dict for {index batch} $batches {
         }
         if {![set_form $leaf $best] && ![set_form $leaf $current]} {
             utl::error FLW 400 "[$leaf getName] has no room left for its own form"
+        }
+        if {[latest $pins] < $low && [dict get $delays $leaf] ne ""} {
+            set front [try_front $leaf $siblings $slew_limit]
+            if {$front ne ""} {
+                incr fronts
+                set best [list [[$leaf getMaster] getName] "[delay_master $leaf] after [[$front getMaster] getName]"]
+            }
         }
         if {$best ne $current} {
             utl::report [format "%-16s %s, delay %s to %s, delay %s: %.3f to %.3f ns" [$leaf getName] \
@@ -512,8 +595,8 @@ utl::report [format "leaves outside %d, expected after the edits %d; expected le
     [llength $outside_leaves] $expected_outside [tcl::mathfunc::min {*}[dict values $arrivals]] \
     [tcl::mathfunc::max {*}[dict values $arrivals]]]
 
-set summary [format "%s: routed leaves %.3f to %.3f ns, leaves outside %d, gates and stand-ins outside %d / resized %d, cells changed or added %d (delay cells added %d, removed %d)" \
-    $eco_result $routed_first $routed_last [llength $outside_leaves] $tried $resized [dict size $changed] $added $removed]
+set summary [format "%s: routed leaves %.3f to %.3f ns, leaves outside %d, gates and stand-ins outside %d / resized %d, cells changed or added %d (delay cells added %d, of them second delays %d, removed %d)" \
+    $eco_result $routed_first $routed_last [llength $outside_leaves] $tried $resized [dict size $changed] $added $fronts $removed]
 utl::report $summary
 set report [open $::env(REPORTS_DIR)/${eco_result}_balance.rpt w]
 puts $report $summary

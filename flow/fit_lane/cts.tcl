@@ -297,7 +297,7 @@ foreach cell $tree_cells {
 keep_clock_gates $gates
 
 set tree [open $::env(REPORTS_DIR)/cts_tree.rpt w]
-foreach level {root trunk feed centre quadrant tap plain leaf delay} {
+foreach level {root trunk feed centre quadrant branch tap plain leaf delay} {
     puts $tree [format "%-8s %5d" $level [llength [lsearch -all -glob [lmap cell $tree_cells { $cell getName }] clk_${level}*]]]
 }
 puts $tree [format "%-8s %5d" gates [llength $gates]]

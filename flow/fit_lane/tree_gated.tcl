@@ -45,43 +45,56 @@ foreach leaf [leaf_buffers $registers sky130_fd_sc_hd__clkbuf_8] {
 utl::report "leaf buffers: $leaf_count, plain registers: [llength $registers]"
 
 # INVERTER TREE
-# From the pin, one root inverter drives four at the centre, each of those
-# four at its quadrant's centre, and each of those the taps of one of the
-# sixteen squares. A square's gates and stand-ins are split between taps of
-# at most 20 loads, which kept a tap's slew under 0.17 ns.
-proc inverter {name x y pins} {
-    set cell [new_cell sky130_fd_sc_hd__clkinv_8 $name $x $y]
-    drive_group $cell Y $pins
-    list [$cell findITerm A] $x $y
+# The gates and stand-ins are quartered by count three times, across the
+# longer side of each box, into 64 groups of 10 or 11 loads. A tap at each
+# group's centre drives the group, a branch inverter at the centre of each
+# sixteenth drives its four taps, and four inverters at the lane's centre,
+# one a quadrant, drive the quadrant's four branches. The root inverter
+# beside the pin drives the centre. Every inverter above the taps so drives
+# four loads.
+# Squares of the lane split between taps of up to 20 loads had spread the
+# taps over 0.21 ns, since their inverters drove one to four taps of 10 to
+# 20 loads.
+proc halves {pins} {
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
 }
 
-set square [expr {$die / 4.0}]
-foreach pin [clock_pins $clock_net] {
-    set column [expr {min(3, int([lindex $pin 1] / $square))}]
-    set row [expr {min(3, int([lindex $pin 2] / $square))}]
-    lappend square_loads($column,$row) $pin
-}
-set tap_count 0
-set quadrant_count 0
-set quadrant_inputs [dict create]
-foreach key [lsort [array names square_loads]] {
-    lassign [split $key ,] column row
-    set taps {}
-    foreach group [split_pins $square_loads($key) 20 1e9] {
-        lappend taps [inverter clk_tap_[incr tap_count] {*}[group_center $group] $group]
+proc quarters {pins} {
+    set result {}
+    foreach half [halves $pins] {
+        lappend result {*}[halves $half]
     }
-    set quadrant [expr {$column / 2}],[expr {$row / 2}]
-    set x [expr {($column / 2 * 2 + 1) * $square}]
-    set y [expr {($row / 2 * 2 + 1) * $square}]
-    dict lappend quadrant_inputs $quadrant [inverter clk_quadrant_[incr quadrant_count] $x $y $taps]
+    return $result
 }
+
+set levels {branch tap}
+proc inverter_tree {pins level} {
+    set name [lindex $::levels $level]
+    set cell [new_cell sky130_fd_sc_hd__clkinv_16 clk_${name}_[incr ::count($name)] {*}[group_center $pins]]
+    if {$level < [llength $::levels] - 1} {
+        set pins [lmap quarter [quarters $pins] { inverter_tree $quarter [expr {$level + 1}] }]
+    }
+    drive_group $cell Y $pins
+    list [$cell findITerm A] {*}[group_center $pins]
+}
+
+array set count {branch 0 tap 0}
 set centre [expr {$die / 2.0}]
 set trunk {}
 set index 0
-dict for {quadrant inputs} $quadrant_inputs {
-    lappend trunk [inverter clk_centre_[incr index] $centre $centre $inputs]
+foreach quadrant [quarters [clock_pins $clock_net]] {
+    set branches [lmap quarter [quarters $quadrant] { inverter_tree $quarter 0 }]
+    set cell [new_cell sky130_fd_sc_hd__clkinv_16 clk_centre_[incr index] $centre $centre]
+    drive_group $cell Y $branches
+    lappend trunk [list [$cell findITerm A] $centre $centre]
 }
-utl::report "taps: $tap_count, quadrant inverters: $quadrant_count, centre inverters: $index"
+utl::report "taps: $count(tap), branch inverters: $count(branch), centre inverters: $index"
 
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
@@ -92,6 +105,50 @@ drive_group $root Y $trunk
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
+
+# TAP SIZES
+# A tap's delay follows the length of its net, 80 to 270 um, so each tap
+# takes the size that brings its loads nearest the latest tap at full size,
+# within the 0.2 ns clock slew.
+estimate_parasitics -placement
+set taps {}
+foreach cell $tree_cells {
+    if {[string match clk_tap_* [$cell getName]]} {
+        lappend taps $cell
+    }
+}
+proc tap_timing {tap} {
+    set latest 0.0
+    set slew 0.0
+    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    list $latest $slew
+}
+set tap_target 0.0
+foreach tap $taps {
+    set tap_target [expr {max($tap_target, [lindex [tap_timing $tap] 0])}]
+}
+foreach tap $taps {
+    set best sky130_fd_sc_hd__clkinv_16
+    set best_distance 1e9
+    foreach size {clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16} {
+        $tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        lassign [tap_timing $tap] latest slew
+        if {$slew <= 0.2 && abs($latest - $tap_target) < $best_distance} {
+            set best sky130_fd_sc_hd__$size
+            set best_distance [expr {abs($latest - $tap_target)}]
+        }
+    }
+    $tap swapMaster [[ord::get_db] findMaster $best]
+}
+set arrivals [lmap tap $taps { lindex [tap_timing $tap] 0 }]
+utl::report [format "taps sized to %.3f ns: %.3f to %.3f ns" $tap_target \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+detailed_placement
 
 # Delay below a gate toggles only while the gate is open, so the leaves are
 # balanced before the gates and stand-ins.

@@ -369,9 +369,10 @@ clean-top:
 EQUIV_CONSTANTS = scan_en=0 test_mode=0
 EQUIV_REMOVED_PORTS = scan_out
 export EQUIV_CONSTANTS EQUIV_REMOVED_PORTS
-# The lane's tree copies each clock gate beside every leaf, and a copy's latch
-# may power up apart from the gate's, so the lane's outputs are compared from
-# the second clock edge on.
+# The lane's tree copies a clock gate for each further pair of its leaves
+# (for each leaf with LANE_TREE=copies), and a copy's latch may power up apart
+# from the gate's, so the lane's outputs are compared from the second clock
+# edge on.
 lane_equiv_env = $(lane_env) RTL_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES= SYNTH_PARAMETERS="$(LANE_PARAMETERS)" \
                  EQUIV_LIBS=$(SLOW_LIB) EQUIV_CLOCKS=clk EQUIV_SETTLE_TICKS=2
 top_equiv_env = $(top_env) RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=fit_lane SYNTH_PARAMETERS= \

@@ -612,24 +612,32 @@ lane's own insertion, about 5.0 ns, so that the skew within ``clk`` across both
 levels stays under 0.6 ns. Clock gates are ``itof_clock_gate`` cells, each
 with its test enable on ``scan_en``.
 
-Inside a lane the tree is designed from the floorplan. An inverter root
-beside the clock pin drives a trunk down the middle to four inverters at the
-centre, which feed 130 groups of gates over wires of their own. Each clock
-gate's registers spread over 300 to 700 um, since the placer keeps each bit
-beside its datapath, so the gate is copied beside every leaf of up to 32
-registers within 150 um. A copy shares the gate's enable and test enable.
-Leaves and gates are balanced by their size and small delay buffers.
+Inside a lane the tree is designed from the floorplan. Each clock gate
+stands at the centre of its own leaves, each leaf a buffer of up to 32
+registers within 150 um, and drives at most two of them. A gate with more
+leaves is copied for each further pair, and a copy shares the gate's enable
+and test enable. Plain registers hang from leaves behind small stand-in
+buffers at the gates' depth. The gates and stand-ins are quartered by count
+into 64 taps of 10 or 11 loads, fed through 16 branch inverters, four centre
+inverters and a root inverter beside the clock pin, so that every inverter
+above the taps drives four loads. Leaves, gates and stand-ins are balanced by
+their size and small delay cells, once on placement estimates and then in
+three rounds on the routed database's own extraction. Release 1.2's tree,
+with a gate copy beside every leaf under 130 feeds from the centre, is kept
+as a build option.
 
-The skew within ``clk`` is split between the levels like the insertion. The
-lane's tree cannot close the last 0.05 to 0.15 ns of an early leaf of 25
-registers or more, because a smaller size breaks the 0.2 ns clock slew and the
-smallest delay cell adds about 0.18 ns, and routing scatters each register by
-up to about 0.05 ns against the placement estimate that the balancing uses.
-The best of three designs spreads the lane's registers over 0.170 ns at ss
-(run record 09), so we give the lane 0.18 ns and the top the other 0.42 ns.
-The top's taps are balanced once on placement estimates and then twice more
-on the routed database's own extraction, since the routed tree at maximum RC
-moved them by up to 0.55 ns.
+The skew within ``clk`` is split between the levels like the insertion. We
+give the lane 0.18 ns and the top the other 0.42 ns. A lane's leaves of 25
+registers or more cannot close the last few hundredths of a nanosecond,
+because a smaller size breaks the 0.2 ns clock slew and a delay cell adds
+0.1 ns or more, and routing scatters each register by up to about 0.05 ns
+against the placement estimate, so the lane's routed rounds aim at a window
+of 0.12 ns. The top's taps are balanced once on placement estimates and
+then three times more on the routed database's own extraction, since the
+routed tree at maximum RC moved them by up to 0.55 ns. Those rounds set
+each tap by the number and sizes of its delay cells, and may set a tap up to
+0.15 ns early where that leaves fewer paths between taps under 0.06 ns of
+hold at ff.
 
 ============================================  ============
 skew within ``clk``                           budget (ns)

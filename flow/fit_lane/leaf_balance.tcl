@@ -255,16 +255,29 @@ proc free_place {x y width} {
 }
 
 # GATES AND STAND-INS
-# Each gate and stand-in above a leaf outside the window tries its sizes and
-# keeps the one that brings its registers furthest in, within the clock slew
-# that they had or 0.2 ns.
+# Each gate and stand-in above a leaf outside the window tries its sizes,
+# each with every size of the leaves below it, and keeps the set that brings
+# its furthest leaf in most, then the most registers, within the clock slew
+# that they had or 0.2 ns. The leaves are sized with their gate because its
+# delay follows their input pins: tried alone, clk_leaf_426 stayed 0.035 ns
+# early, since a smaller gate broke the slew and every later form of the leaf
+# moved its sibling out of the window.
 proc parent_cost {parent} {
+    set worst 0.0
     set cost 0.0
     foreach leaf [dict get $::children $parent] {
         set pins [dict get $::registers $leaf]
-        set cost [expr {$cost + [llength $pins] * [distance_out [latest $pins]]}]
+        set distance [distance_out [latest $pins]]
+        set worst [expr {max($worst, $distance)}]
+        set cost [expr {$cost + [llength $pins] * $distance}]
     }
-    return $cost
+    list $worst $cost
+}
+
+proc cost_below {cost best} {
+    lassign $cost worst sum
+    lassign $best best_worst best_sum
+    expr {$worst < $best_worst - 0.001 || ($worst <= $best_worst + 0.001 && $sum < $best_sum - 0.001)}
 }
 
 proc parent_slew_pins {parent} {
@@ -279,6 +292,27 @@ proc parent_slew_pins {parent} {
     return $pins
 }
 
+# Every set of leaf sizes below a parent, each set a list of masters.
+proc leaf_size_sets {leaves} {
+    set sets {{}}
+    foreach leaf $leaves {
+        set sets [concat {*}[lmap set $sets {
+            lmap size $::leaf_sizes { linsert $set end sky130_fd_sc_hd__$size }
+        }]]
+    }
+    return $sets
+}
+
+proc resize_all {insts masters} {
+    foreach inst $insts master $masters {
+        if {![resize $inst $master]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set leaf_sizes {buf_12 buf_8 clkbuf_16 buf_6 clkbuf_8 buf_4 clkbuf_4 buf_2 clkbuf_2 clkbuf_1}
 set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set stand_in_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 set outside_parents [lsort -unique [lmap leaf $outside_leaves { dict get $parents $leaf }]]
@@ -294,22 +328,29 @@ foreach parent $outside_parents {
         continue
     }
     incr tried
+    set below [dict get $children $parent]
     set slew_pins [parent_slew_pins $parent]
     set slew_limit [expr {max(0.2, [worst_slew $slew_pins])}]
-    set best $master
+    set current [concat [list $master] [lmap leaf $below { [$leaf getMaster] getName }]]
+    set best $current
     set best_cost [parent_cost $parent]
     foreach size $sizes {
-        if {$size eq $master || ![resize $parent $size]} continue
-        set cost [parent_cost $parent]
-        if {$cost < $best_cost - 0.001 && [worst_slew $slew_pins] <= $slew_limit} {
-            set best $size
-            set best_cost $cost
+        if {![resize $parent $size]} continue
+        foreach set [leaf_size_sets $below] {
+            if {![resize_all $below $set] || [worst_slew $slew_pins] > $slew_limit} continue
+            set cost [parent_cost $parent]
+            if {[cost_below $cost $best_cost]} {
+                set best [concat [list $size] $set]
+                set best_cost $cost
+            }
         }
+        resize_all $below [lrange $current 1 end]
     }
-    resize $parent $best
-    if {$best ne $master} {
+    resize_all [concat [list $parent] $below] $current
+    resize_all [concat [list $parent] $below] $best
+    if {$best ne $current} {
         incr resized
-        utl::report [format "%-16s %s to %s" [$parent getName] $master $best]
+        utl::report [format "%-16s %s to %s" [$parent getName] {*}[string map {sky130_fd_sc_hd__ ""} [list $current $best]]]
     }
 }
 set arrivals [leaf_arrivals]
@@ -319,10 +360,12 @@ utl::report "gates and stand-ins outside: $tried, resized: $resized"
 # Each leaf still outside tries every form, its sizes each alone or behind a
 # delay cell of three sizes, and keeps the one nearest the window's centre
 # within the same slew. A form that would push a sibling under the same
-# parent out of the window is refused. The delay cell comes in three sizes
+# parent out of the window, or one outside further out, is refused. So is a
+# form that takes the leaf past the far edge, because a delay cell adds more
+# than the window: clk_leaf_305 went from 0.019 ns early to 0.010 ns late and
+# became the lane's latest leaf. The delay cell comes in three sizes
 # because one size left a gap of 0.17 ns between the forms of some leaves,
 # which then moved from one side of the window to the other in every round.
-set leaf_sizes {buf_12 buf_8 clkbuf_16 buf_6 clkbuf_8 buf_4 clkbuf_4 buf_2 clkbuf_2 clkbuf_1}
 set forms {}
 foreach delay {none clkbuf_1 clkbuf_2 clkbuf_4} {
     foreach size $leaf_sizes {
@@ -393,6 +436,10 @@ proc set_delay {leaf master} {
     resize $delay $master
 }
 
+proc crosses {before after} {
+    expr {($before < $::low && $after > $::high) || ($before > $::high && $after < $::low)}
+}
+
 proc delay_master {leaf} {
     set delay [dict get $::delays $leaf]
     expr {$delay eq "" ? "none" : [[$delay getMaster] getName]}
@@ -459,6 +506,20 @@ proc remove_front {leaf front} {
     odb::dbNet_destroy $net
 }
 
+# Siblings are held to their distance outside the window before the leaf's
+# trials. Only the ones inside were held at first, and a leaf then undid its
+# gate's choice of sizes for both leaves in every round: clk_leaf_543 went back
+# to a smaller size and left clk_leaf_544 0.036 ns early.
+proc siblings_kept {siblings} {
+    dict for {sibling before} $siblings {
+        set after [distance_out [latest [dict get $::registers $sibling]]]
+        if {$after > ($before > 0.0 ? $before + 0.001 : 0.0)} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc try_front {leaf siblings slew_limit} {
     set pins [dict get $::registers $leaf]
     set current [[$leaf getMaster] getName]
@@ -471,14 +532,8 @@ proc try_front {leaf siblings slew_limit} {
             if {![resize $leaf sky130_fd_sc_hd__$size]} continue
             set distance [expr {abs([latest $pins] - $::center)}]
             set slew [worst_slew [concat [leaf_slew_pins $leaf] [list [timer_pin [input_pin $front]]]]]
-            if {$distance >= $best_distance - 0.002 || $slew > $slew_limit} continue
-            set kept 1
-            foreach sibling $siblings {
-                if {[distance_out [latest [dict get $::registers $sibling]]] > 0.0} {
-                    set kept 0
-                }
-            }
-            if {$kept} {
+            if {$distance >= $best_distance - 0.002 || $slew > $slew_limit || [latest $pins] > $::high} continue
+            if {[siblings_kept $siblings]} {
                 set best [list $master sky130_fd_sc_hd__$size]
                 set best_distance $distance
             }
@@ -516,10 +571,12 @@ set fronts 0
 dict for {index batch} $batches {
     foreach leaf $batch {
         set pins [dict get $registers $leaf]
-        set siblings [lmap sibling [dict get $children [dict get $parents $leaf]] {
-            if {$sibling eq $leaf || [distance_out [latest [dict get $registers $sibling]]] > 0.0} continue
-            set sibling
-        }]
+        set siblings [dict create]
+        foreach sibling [dict get $children [dict get $parents $leaf]] {
+            if {$sibling ne $leaf} {
+                dict set siblings $sibling [distance_out [latest [dict get $registers $sibling]]]
+            }
+        }
         set slew_limit [expr {max(0.2, [worst_slew [leaf_slew_pins $leaf]])}]
         set current [list [[$leaf getMaster] getName] [delay_master $leaf]]
         set best $current
@@ -528,13 +585,8 @@ dict for {index batch} $batches {
             if {$form eq $current || ![set_form $leaf $form]} continue
             set distance [expr {abs([latest $pins] - $center)}]
             if {$distance >= $best_distance - 0.002 || [worst_slew [leaf_slew_pins $leaf]] > $slew_limit} continue
-            set kept 1
-            foreach sibling $siblings {
-                if {[distance_out [latest [dict get $registers $sibling]]] > 0.0} {
-                    set kept 0
-                }
-            }
-            if {$kept} {
+            if {[crosses [dict get $arrivals $leaf] [latest $pins]]} continue
+            if {[siblings_kept $siblings]} {
                 set best $form
                 set best_distance $distance
             }

@@ -8,6 +8,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Sign-off holds clock slew to 150 ps at tt. A new form keeps 0.19 ns at ss,
+# or the slew that its pins had up to 0.2 ns: forms at 0.2 ns left one leaf
+# 0.5 ps over that limit.
+set clock_slew 0.19
+
 # TREE CELLS
 proc input_pin {inst} {
     foreach name {A CLK} {
@@ -258,7 +263,7 @@ proc free_place {x y width} {
 # Each gate and stand-in above a leaf outside the window tries its sizes,
 # each with every size of the leaves below it, and keeps the set that brings
 # its furthest leaf in most, then the most registers, within the clock slew
-# that they had or 0.2 ns. The leaves are sized with their gate because its
+# that they had or 0.19 ns. The leaves are sized with their gate because its
 # delay follows their input pins: tried alone, clk_leaf_426 stayed 0.035 ns
 # early, since a smaller gate broke the slew and every later form of the leaf
 # moved its sibling out of the window.
@@ -330,7 +335,7 @@ foreach parent $outside_parents {
     incr tried
     set below [dict get $children $parent]
     set slew_pins [parent_slew_pins $parent]
-    set slew_limit [expr {max(0.2, [worst_slew $slew_pins])}]
+    set slew_limit [expr {max($::clock_slew, min(0.2, [worst_slew $slew_pins]))}]
     set current [concat [list $master] [lmap leaf $below { [$leaf getMaster] getName }]]
     set best $current
     set best_cost [parent_cost $parent]
@@ -577,7 +582,7 @@ dict for {index batch} $batches {
                 dict set siblings $sibling [distance_out [latest [dict get $registers $sibling]]]
             }
         }
-        set slew_limit [expr {max(0.2, [worst_slew [leaf_slew_pins $leaf]])}]
+        set slew_limit [expr {max($::clock_slew, min(0.2, [worst_slew [leaf_slew_pins $leaf]]))}]
         set current [list [[$leaf getMaster] getName] [delay_master $leaf]]
         set best $current
         set best_distance [expr {abs([latest $pins] - $center)}]

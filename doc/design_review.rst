@@ -402,3 +402,107 @@ run that shows it.
        edge.
      - Design 3 keeps copies, so the job keeps its two settle ticks.
      - Run record 11.
+
+Top tree review
+---------------
+
+The plan to make the top's hold repair independent of where its taps fall
+(run record 16) was read once before it was built, against the requirements,
+the plan of the design and release 1.2's routed build. It proposed one tap
+for the dispatcher's whole data-flow chain, finer tap steps in the clock ecos
+and a hold offset for taps that capture from other taps. The table gives each
+case, what the design did about it and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - design
+     - covered by
+   * - C1
+     - serious
+     - One tap for the chain's eight gates spreads its registers over about
+       1.2 ns at ss. The stage copies' 96 registers each spread over 2.2 mm
+       and sit 0.6 to 1.0 ns deeper below their gates than the job
+       registers, and the gates span 1.2 by 1.0 mm, so the skew within
+       ``clk`` would pass its 0.6 ns.
+     - Not built. Every gate keeps a tap and a delay chain of its own, and
+       the hold between taps is met by the offsets of C3.
+     - Run record 16, flat skew within ``clk``.
+   * - C2
+     - serious
+     - Most of the excess hold cells come at global route, before the
+       stages that the plan changed: 2 + 211 of 311 on the balanced lane of
+       run record 15, on a tree balanced only on placement estimates.
+     - Hold is no longer repaired at global route. It is repaired once, by
+       the hold eco, on the extraction of the tree as the clock ecos leave
+       it.
+     - Run record 16, hold cells by stage.
+   * - C3
+     - serious
+     - A hold offset read at ss and capped at 0.08 ns buys only about
+       0.03 ns at ff, and a per-tap rule can fight between rounds: a bus of
+       direct copies meets hold on every bit or on none, so moving one tap
+       moves the miss to the next stage.
+     - The offsets are set at the fast corner, through the fast corner's
+       share of a delay cell's delay (0.32). Each round chooses all taps'
+       offsets together, from 0 to 0.15 ns early at ss in 0.01 ns steps,
+       to leave the fewest paths between taps under 0.06 ns, counting both
+       the ends that a tap captures and those that it launches.
+     - Run record 16, the rounds' expected and found counts.
+   * - C4
+     - moderate
+     - At a tap's light load its own sizes step by 10 to 26 ps and the next
+       form by 0.13 ns, and a smaller tap at a heavy band tap breaks the
+       slew. The ±0.03 ns aim is below a round's own prediction error of
+       about 0.1 ns.
+     - Taps keep their size. The sizes of the delay cells in each tap's
+       chain (clkbuf_1 to clkbuf_8) set the last 0.02 to 0.06 ns, tried and
+       read at the tap's input on the extraction. A third round follows
+       the second, since each round's cells load the shared feeds.
+     - Run record 16, landing error against the aims.
+   * - C5
+     - moderate
+     - A setup bound on the top's own view can break flat setup, which
+       reads 0.14 to 0.16 ns less, and an offset on the port reference
+       register's tap moves every port's budget.
+     - A tap's offset stays 0.25 ns under the setup slack of its own ends.
+       The lanes' taps keep the target. The reference register moves with
+       the mean arrival and is read again by every stage.
+     - Run record 16, flat setup at ss and stream port references.
+   * - C6
+     - moderate
+     - Scan hops run between the chain's gates, so they would capture late
+       by the spread of C1.
+     - Scan hops are hold paths like any other, in shift and in the layout
+       runs, and the offsets count them.
+     - Run record 16, flat timing in shift mode, ``make scan-shift``.
+   * - C7
+     - moderate
+     - The plan leaves open which ``u_store`` gates move, and the SRAM write
+       data paths stay tap to tap.
+     - No gate moves. The ``u_store`` write and capture gates keep their
+       taps, which the offsets may move like any other.
+     - Run record 16.
+   * - C8
+     - minor
+     - The centre of the chain's gates lies on an SRAM.
+     - No chain tap is built.
+     - Not applicable.
+   * - C9
+     - minor
+     - The ecos need the fast extraction of every checkpoint they read, the
+       delay cells' names must stay findable, and a tap's delay cells are
+       do-not-touch.
+     - Each clock eco reads its checkpoint's ss and ff extraction. Delay
+       cells keep the ``clk_delay`` and ``clk_eco_delay`` prefixes, and a
+       cell is released from do-not-touch only while its size is tried.
+     - The Makefile, run record 16.
+   * - C10
+     - minor
+     - The plan counted the register block's ``pclk`` gates among the taps.
+     - ``pclk`` and its tree are unchanged.
+     - Run record 16.

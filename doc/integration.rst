@@ -142,12 +142,12 @@ both levels:
 =========  ===========  ========  ========  ======================
 clock      corner       earliest  latest    stream port reference
 =========  ===========  ========  ========  ======================
-``clk``    ss, 1.60 V   4.656     5.008     5.146
-``clk``    tt, 1.80 V   2.572     2.819     2.893
-``clk``    ff, 1.95 V   1.699     1.870     1.917
-``pclk``   ss, 1.60 V   1.437     1.534     \-
-``pclk``   tt, 1.80 V   0.778     0.847     \-
-``pclk``   ff, 1.95 V   0.517     0.572     \-
+``clk``    ss, 1.60 V   4.528     4.988     5.115
+``clk``    tt, 1.80 V   2.508     2.795     2.865
+``clk``    ff, 1.95 V   1.647     1.849     1.894
+``pclk``   ss, 1.60 V   1.431     1.529     \-
+``pclk``   tt, 1.80 V   0.775     0.844     \-
+``pclk``   ff, 1.95 V   0.515     0.570     \-
 =========  ===========  ========  ========  ======================
 
 The stream ports' budgets below count from a reference register whose
@@ -155,8 +155,9 @@ arrival lies nearest the mean arrival of the registers at every corner. The
 reference column is the clock latency that timing adds to a stream port's
 budget: that register's late arrival, with the 5% late derate. The earliest
 and latest columns are midway between early and late. Within ``clk`` the registers and SRAM clock
-pins of both levels spread over 0.353 ns at ss, 0.247 ns at tt and 0.171 ns
-at ff. All figures are of run record 14 (release 1.2).
+pins of both levels spread over 0.478 ns at ss, 0.287 ns at tt and 0.201 ns
+at ff, the top's taps set up to 0.15 ns early where that helps hold between
+them. All figures are of run record 16 (release 1.3's design).
 
 Port budgets
 ------------
@@ -286,19 +287,20 @@ drop are estimates as well.
 Open items
 ----------
 
-The block is signed off at both levels (run records 09 and 14, release 1.2).
-Open, and listed in the README:
+The block is signed off at both levels (run records 09, 14 and 16, release
+1.3). Open, and listed in the README:
 
 * The lane's own tree spreads its registers over 0.170 ns at ss, against a
   target of 0.15 ns. The specification gives the lane 0.18 ns of the 0.6 ns
-  skew within ``clk``, and the whole block reads 0.353 ns.
+  skew within ``clk``, and the whole block reads 0.478 ns.
 * The lane draws 31.5 mW (estimate), 16.0 mW of it in its clock network,
-  against our release 1.1 target of 23.0 mW (run record 11). It changes no
+  against our release 1.1 target of 23.0 mW (run record 11). A gated lane
+  tree reads 25.8 mW but is not released (run record 16). It changes no
   view or budget given here.
-* Release 1.2 repairs the top's hold only where it misses (127 cells, run
-  record 13). The block's internal hold slack is +0.051 ns at ff, flat and at
-  sign-off; the budgets and views given here are unchanged in form, and their
-  figures come from the release 1.2 build.
+* Release 1.3 repairs the top's hold once, after its routed clock rounds
+  (32 cells, run record 16). The block's internal hold slack is +0.051 ns at
+  ff, flat and at sign-off; the budgets and views given here are unchanged
+  in form, and their figures come from the release 1.3 build.
 * Every timing figure on an SRAM path, the block's power and its static drop
   rest on the SRAMs' typical-only Liberty and the 5 mW estimate.
 * Seven mutants of the sign-off's draw survive, each shown in the

@@ -111,7 +111,9 @@ kept, lower nets left out) is ``images/lane_tree_gated.png``.
 Since design 3 spends more of the skew within ``clk`` than the lane's 0.18 ns
 share, release 1.1 keeps the tree of release 1.0. The three designs were
 built from work that did not land in the repository, so none of their tree
-scripts is in it. A later pass would need a measured choice of each cell's
+scripts is in it. The third design's tree stage was written again from this
+record and is the lane's flow on main from commit 2db1761 on; it builds the
+same 584 gates, 107 stand-ins and 993 leaves (run record 16). A later pass would need a measured choice of each cell's
 form on the routed extraction, as the top's clock eco does for its taps, and
 fewer copies.
 

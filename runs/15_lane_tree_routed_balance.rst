@@ -11,6 +11,8 @@ at the lane's clock power. It met the spread, with room, and took the
 lane to 25.5 mW, but the top built on that lane needs 311 hold cells against
 the 150 of release 1.1's target, which release 1.2 meets with 127. It is not
 released. Its builds came from work that did not land in the repository.
+The rounds were written again from this record on main from commit 4f6a2e6
+on, with changes that run record 16 gives, and release 1.3 carries them.
 That work started from main's 94dc720, and the figures below come from one
 build of it.
 
@@ -26,7 +28,8 @@ the tree stage's balance on placement estimates.
 Three clock eco stages follow the route stage, each sourcing one leaf
 balance script. That work named them ``clock_eco.tcl``, ``clock_eco2.tcl``,
 ``clock_eco3.tcl`` and ``leaf_balance.tcl`` under ``flow/fit_lane/``, and
-none of them is in the repository. Each round reads the previous
+none of them is in the repository. Files of those names on main were written
+again from this record (run record 16). Each round reads the previous
 checkpoint's own extraction at ss with maximum RC and measures every leaf as
 the latest of its registers; a leaf's registers lie within 8 ps of each
 other. It then:

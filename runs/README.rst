@@ -61,6 +61,11 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 15   \-       fit_lane  sign-off      +0.202   0        +0.046   0         0      428,761      25.5 mW
 15   \-       itof_top  route         +0.357   0        +0.050   0         0      \-           311 hold
 15   \-       both      flat, ss      +0.289   0        +0.050   \-        \-     \-           attempt 4
+16   e07fcec  fit_lane  sign-off      +0.126   0        +0.088   0         0      424,960      25.9 mW
+16   cb91885  fit_lane  route         +0.142   0        +0.101   0         0      \-           25.8 mW
+16   4f6a2e6  both      flat, ss      +0.144   0        +0.050   \-        \-     \-           52 hold
+16   25e1b66  itof_top  route         -0.28    -0.34    +0.051   0         0      \-           gated
+16   25e1b66  itof_top  route         +0.407   0        +0.051   0         0      \-           32 hold
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -80,7 +85,14 @@ record 15, the lane row is sign-off without ``--release`` (all passed but
 the record check), the top row the flow's own final timing with its 311
 hold cells, and the flat row the fourth lane tree's flat timing (not
 released). The builds of records 11 and 15 came from work that did not land
-in the repository, so their rows name no commit. Records:
+in the repository, so their rows name no commit. The lane's flow on main
+rebuilds their tree stage from commit 2db1761 and routed rounds written
+again from record 15 from 4f6a2e6 on (record 16). In record 16, the lane
+rows are the gated lane (sign-off without ``--release``, all passed but the
+record check, and the flow's own final timing), "52 hold" the top on the
+e935ca1 gated lane with its flat timing, "gated" the top on the cb91885
+gated lane, which missed setup, and "32 hold" the top on release 1.2's lane
+under the same flow (flow's own final timing). Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -97,6 +109,7 @@ in the repository, so their rows name no commit. Records:
 - 13_top_hold_repair.rst
 - 14_release_1_2.rst
 - 15_lane_tree_routed_balance.rst
+- 16_gated_lane_and_hold_aware_taps.rst
 
 Releases
 --------
@@ -124,7 +137,9 @@ tree review). Both targets were missed and listed in ``signoff/pending``.
 Three lane trees gated at the root of each group brought the lane from 31.5
 to 23.9 to 26.5 mW, but spread its registers over 0.20 to 0.34 ns against
 the lane's 0.18 ns share of the skew, so none was released (record 11).
-Those trees were built from work that did not land in the repository.
+Those trees were built from work that did not land in the repository. The
+third of them is rebuilt by the lane's flow on main from commit 2db1761 on
+(record 16).
 
 Release 1.2 keeps the lane of release 1.0 and changes only the top's hold
 repair (record 13). The repair now works only on ends that miss hold, to
@@ -161,7 +176,8 @@ balanced its leaves again on the routed extraction in three clock eco rounds
 the slow view, within both the specification's 0.18 ns and the 0.15 ns
 target, and passed sign-off but for the record check. The top built on it
 needed 311 hold cells against 150, so it was not released. That build also
-came from work that did not land in the repository. On main, the routed-level
+came from work that did not land in the repository. Its rounds were written
+again on main, and release 1.3 carries them (record 16). On main, the routed-level
 check reads every eco round from commit 94dc720 on. Before it, the check left
 the top's second clock eco unread, and those reports were clean on a rebuild
 of release 1.2.

@@ -21,16 +21,16 @@ itof_top,bench_cycles_per_pixel_row1,3.789
 itof_top,bench_cycles_per_pixel_row2,3.789
 itof_top,bench_workload_end_ns,181915
 itof_top,bench_workload_start_ns,79695
-itof_top,cell_area_um2,130286
+itof_top,cell_area_um2,128327
 itof_top,core_area_um2,6.92084e+06
 itof_top,die_area_um2,6.9806e+06
 itof_top,excepted_endpoints,1386
 itof_top,exceptions,14
-itof_top,hold_slack_ns,0.050745
+itof_top,hold_slack_ns,0.05138
 itof_top,max_delays_ns,10
 itof_top,period_ns,10
-itof_top,power_mw,225.165
-itof_top,setup_slack_ns,0.375958
+itof_top,power_mw,225.088
+itof_top,setup_slack_ns,0.548184
 itof_top,synth_cells,4757
 itof_top,timed_endpoints,14836
-itof_top,wire_length_um,2.13756e+06
+itof_top,wire_length_um,2.13653e+06

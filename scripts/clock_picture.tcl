@@ -3,11 +3,12 @@ read_lef $::env(SC_LEF)
 read_def $::env(LAYOUT_DEF)
 
 # UPPER TREE
-# Only the nets of the root, the trunk inverters and the feeds keep their
-# wires in the picture (not in the layout), since the short nets at the
-# gates and leaves would cover them.
+# Only the nets above the gates keep their wires in the picture (not in the
+# layout), since the short nets at the gates and leaves would cover them:
+# root, centre, branch and tap nets of the gated tree, or root, trunk and
+# feed nets of release 1.2's tree.
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [regexp {^clk_(root|trunk_[0-9]+|feed_[0-9]+)_net$} [$net getName]]} continue
+    if {[$net getSigType] ne "CLOCK" || [regexp {^clk_(root|trunk_[0-9]+|feed_[0-9]+|centre_[0-9]+|branch_[0-9]+|tap_[0-9]+)_net$} [$net getName]]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }

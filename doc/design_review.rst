@@ -394,8 +394,10 @@ run that shows it.
        leaves move by 0.1 ns from the estimate to the extraction, so the best
        spread was 0.198 ns. Measured again on the routed extraction in three
        clock eco rounds, one leaf a gate at a time, the same tree spread its
-       registers 0.131 ns in the slow view (not released).
-     - Run records 11 and 15, listed in ``signoff/pending``.
+       registers 0.131 ns in the slow view (not released). Written again on
+       main, with taps quartered by count and leaves sized with their gate,
+       it spreads them 0.144 ns (the gated lane option, not released).
+     - Run records 11, 15 and 16, listed in ``signoff/pending``.
    * - T9
      - minor
      - Once the copies go, the equivalence job should compare from the first

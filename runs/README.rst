@@ -66,6 +66,10 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 16   4f6a2e6  both      flat, ss      +0.144   0        +0.050   \-        \-     \-           52 hold
 16   25e1b66  itof_top  route         -0.28    -0.34    +0.051   0         0      \-           gated
 16   25e1b66  itof_top  route         +0.407   0        +0.051   0         0      \-           32 hold
+16   25e1b66  both      sign-off      +0.548   0        +0.051   0         0      128,327      record
+17   dfe7f56  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
+17   dfe7f56  itof_top  release       +0.548   0        +0.051   0         0      128,327      PASS
+17   dfe7f56  both      flat, ss      +0.243   0        +0.051   \-        \-     \-           flat
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -92,7 +96,8 @@ rows are the gated lane (sign-off without ``--release``, all passed but the
 record check, and the flow's own final timing), "52 hold" the top on the
 e935ca1 gated lane with its flat timing, "gated" the top on the cb91885
 gated lane, which missed setup, and "32 hold" the top on release 1.2's lane
-under the same flow (flow's own final timing). Records:
+under the same flow (flow's own final timing), and "record" is ``make
+signoff`` with ``--record`` on 25e1b66 (top figures shown). Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -110,6 +115,7 @@ under the same flow (flow's own final timing). Records:
 - 14_release_1_2.rst
 - 15_lane_tree_routed_balance.rst
 - 16_gated_lane_and_hold_aware_taps.rst
+- 17_release_1_3.rst
 
 Releases
 --------
@@ -124,6 +130,7 @@ release  commit   run record
 1.0      aa4c3e7  10
 1.1      932e5ff  12
 1.2      5c9d6b0  14
+1.3      dfe7f56  16, 17
 =======  =======  ==========
 
 Release 1.0 is the design signed off in record 09. Both GDS files of its
@@ -151,24 +158,24 @@ margin. The top's hold slack at sign-off is +0.051 ns against +0.113 ns, and
 flat hold at ff +0.051 ns against +0.114 ns, because the old figures came
 from padding.
 
-=============================  ==================  ====================  ====================
-figure                         1.0 (aa4c3e7)       1.1 (932e5ff)         1.2 (5c9d6b0)
-=============================  ==================  ====================  ====================
-design and GDS                 as built            equal to 1.0 byte     lane equal to 1.0,
-                                                   for byte              top with the new
-                                                                         hold repair
-lane setup / hold, sign-off    +0.243 / +0.070 ns  +0.243 / +0.070 ns    +0.243 / +0.070 ns
-top setup / hold, sign-off     +0.389 / +0.113 ns  +0.389 / +0.113 ns    +0.376 / +0.051 ns
-flat setup ss / hold ff        +0.243 / +0.114 ns  +0.243 / +0.114 ns    +0.214 / +0.051 ns
-flat insertion / skew, ss      5.140 / 0.381 ns    5.140 / 0.381 ns      5.008 / 0.353 ns
-top hold cells (target 150)    1,653               1,653, open           127, met
-top cell area                  137,887 um2         137,887 um2           130,286 um2
-lane / top power               31.5 / 225.4 mW     31.5 / 225.4 mW       31.5 / 225.2 mW
-power by group                 not reported        both levels           both levels
-lane power target 23.0 mW      none                open, three lane      open, as in 1.1
-                                                   designs (record 11)
-lane tree plan review          none                nine cases            as in 1.1
-=============================  ==================  ====================  ====================
+=============================  ==================  ====================  ====================  ====================
+figure                         1.0 (aa4c3e7)       1.1 (932e5ff)         1.2 (5c9d6b0)           1.3 (dfe7f56)
+=============================  ==================  ====================  ====================  ====================
+design and GDS                 as built            equal to 1.0 byte     lane equal to 1.0,      lane equal to 1.0,
+                                                   for byte              top with the new        top with new clock
+                                                                         hold repair             rounds and hold eco
+lane setup / hold, sign-off    +0.243 / +0.070 ns  +0.243 / +0.070 ns    +0.243 / +0.070 ns      +0.243 / +0.070 ns
+top setup / hold, sign-off     +0.389 / +0.113 ns  +0.389 / +0.113 ns    +0.376 / +0.051 ns      +0.548 / +0.051 ns
+flat setup ss / hold ff        +0.243 / +0.114 ns  +0.243 / +0.114 ns    +0.214 / +0.051 ns      +0.243 / +0.051 ns
+flat insertion / skew, ss      5.140 / 0.381 ns    5.140 / 0.381 ns      5.008 / 0.353 ns        4.988 / 0.478 ns
+top hold cells (target 150)    1,653               1,653, open           127, met                32, met
+top cell area                  137,887 um2         137,887 um2           130,286 um2             128,327 um2
+lane / top power               31.5 / 225.4 mW     31.5 / 225.4 mW       31.5 / 225.2 mW         31.5 / 225.1 mW
+power by group                 not reported        both levels           both levels             both levels
+lane power target 23.0 mW      none                open, three lane      open, as in 1.1         open, gated option
+                                                   designs (record 11)                           25.8 mW (record 16)
+lane tree plan review          none                nine cases            as in 1.1               as in 1.1, plus C1-C10
+=============================  ==================  ====================  ====================  ====================
 
 After release 1.2, a fourth lane tree took record 11's gated tree and
 balanced its leaves again on the routed extraction in three clock eco rounds
@@ -177,7 +184,19 @@ the slow view, within both the specification's 0.18 ns and the 0.15 ns
 target, and passed sign-off but for the record check. The top built on it
 needed 311 hold cells against 150, so it was not released. That build also
 came from work that did not land in the repository. Its rounds were written
-again on main, and release 1.3 carries them (record 16). On main, the routed-level
+again on main as the gated lane option, which release 1.3 does not use
+(record 16). On main, the routed-level
 check reads every eco round from commit 94dc720 on. Before it, the check left
 the top's second clock eco unread, and those reports were clean on a rebuild
 of release 1.2.
+
+Release 1.3 keeps the lane of release 1.0 and changes the top's clock ecos
+and hold repair (record 16). Three routed rounds set each tap by the number
+and sizes of its delay cells and set taps up to 0.15 ns early where that
+leaves fewer paths between taps short of hold, and hold is repaired once,
+on the extraction of the balanced tree, after setup. The top's hold cells
+fell from 127 to 32, and the same flow on the gated lane option needs 41.
+Its top setup at sign-off rose to +0.548 ns, and the skew within ``clk``
+rose to 0.478 ns by the taps' offsets. The gated lane tree stands on main as
+``LANE_TREE=gated`` (25.8 mW, 0.144 ns of spread in the slow view), but the
+top built on its last view missed setup, so it is not released.

@@ -17,8 +17,8 @@ The routed lane is in `runs/images/fit_lane_routed.png`, and its clock tree in
 ## Targets and results
 
 Every figure comes from run record 16's record run of release 1.3's design
-at commit 25e1b66, which the release run of run record 17 repeated, unless
-its row names another record. Estimates are marked:
+at commit 25e1b66, which the release run of release 1.3 (commit dfe7f56, run
+record 17) repeated, unless its row names another record. Estimates are marked:
 every figure on an SRAM path rests on the SRAMs' typical-only Liberty, and
 power and IR drop on 5 mW a SRAM, which no model gives.
 
@@ -58,10 +58,10 @@ the four lanes count as macros; the SRAMs' share is an estimate.
 
 ## Status
 
-The design of release 1.3 gave SIGNOFF PASS at both levels in the record
-run of run record 16, whose figures are in `runs/signoff.csv`, and every own
-check passed there. Its release run from a clean clone follows in run
-record 17. Both levels are
+The current release is release 1.3, commit dfe7f56. From a clean clone of
+it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
+release bars, and every own check passed (run record 17); the record run of
+run record 16 wrote the figures of `runs/signoff.csv`. Both levels are
 signed off in both modes at ss, tt and ff, each corner on its own extraction
 (maximum RC at ss, minimum at ff), with their figures in `runs/signoff.csv`.
 Flat timing across both levels is clean in both modes at the three corners,
@@ -151,8 +151,8 @@ synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst` (with their versions and which one runs each step),
 OpenROAD, KLayout, Verilator and Python 3.
 
-- `make ci` runs every check that a landing must pass (the test command),
-  26 steps.
+- `make ci` runs every check that a landing must pass (the test command); a
+  clean clone of dfe7f56 passed its 26 steps in 32 minutes.
 - `make signoff` rebuilds every level to its GDS, runs the sign-off of each
   level with the release bars, and the own checks (scan shift, four-state
   reset, equivalence, floorplan, lane probes, hand-off check, the top's hold

@@ -72,7 +72,8 @@ repair changed (run record 16). Three routed rounds set each tap by the
 number and sizes of its delay cells and set taps up to 0.15 ns early where
 that leaves fewer paths between taps short of hold, and hold is repaired
 once, on the extraction of the balanced tree. The top's hold cells fell from
-127 to 32, and on the gated lane option from 238 (release 1.2's flow) to 41.
+127 to 32, and on three views of the gated lane option the same flow needs
+41 to 56, where release 1.2's flow needed 238 on one of them.
 The lane is still the lane of release 1.0. The lane's gated tree is on main
 as the option `LANE_TREE=gated` (25.8 mW, 0.144 ns of spread), but the top
 built on its last view missed setup at ss, so it is not released. Releases

@@ -34,11 +34,10 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
 ECO_TCL = flow/common/eco.tcl
 COMMON_TCL = $(filter-out $(ECO_TCL),$(wildcard flow/common/*.tcl))
 
-# The lane's clock tree: copies (release 1.2's gate copy beside every leaf)
-# or gated (gates at the root of their groups under a tree of inverters,
-# balanced again in three rounds on its routed extraction). The release keeps
-# copies: the top built on the gated lane missed setup (run record 16).
-LANE_TREE ?= copies
+# The lane's clock tree: gated (gates at the root of their groups under a tree
+# of inverters, balanced again in three rounds on its routed extraction), the
+# release's since 1.4, or copies (release 1.2's gate copy beside every leaf).
+LANE_TREE ?= gated
 LANE_STAGES = floorplan scan pdn global_place stitch place cts route
 ifeq ($(LANE_TREE),copies)
 LANE_LAST = route
@@ -510,14 +509,14 @@ hold-cells-bad: $(TOP)/results/final.v
 	    test -n "$$count" && test "$$count" -gt 0 && ! $(call hold_cells,$<,$$((count - 1)))
 
 # The top's hold repair must not rest on the lane's timing view, so the same
-# top flow is built on the gated lane too, in a folder of its own, and held
-# to the same count.
-GATED_BUILD = $(BUILD)/gated
-hold-cells-gated:
-	$(MAKE) BUILD=$(GATED_BUILD) LANE_TREE=gated top
-	$(MAKE) BUILD=$(GATED_BUILD) LANE_TREE=gated hold-cells
+# top flow is built on release 1.2's lane (copies) too, in a folder of its
+# own, and held to the same count.
+COPIES_BUILD = $(BUILD)/copies
+hold-cells-copies:
+	$(MAKE) BUILD=$(COPIES_BUILD) LANE_TREE=copies top
+	$(MAKE) BUILD=$(COPIES_BUILD) LANE_TREE=copies hold-cells
 
-.PHONY: hold-cells hold-cells-bad hold-cells-gated
+.PHONY: hold-cells hold-cells-bad hold-cells-copies
 
 # FLAT TIMING
 # Both levels are timed flat, with the lane's routed netlist and parasitics in

@@ -82,15 +82,18 @@ set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
 # Layout times the scan controls at the function period only so that shift paths
 # get hold repair. test_mode selects the raw reset ports past their synchronizers
-# and reaches every reset pin through the reset trees, so layout gives it 1.0 ns:
-# the trees are then built for the synchronizers' timing and test_mode still gets
-# buffers of its own. scan_en reaches clock gates whose clock comes about 1.7 ns
-# early, so layout gives it 3.0 ns. Sign-off holds both constant in each mode.
+# and reaches every reset pin through the reset trees, so layout lets it start at
+# the registers' mean clock arrival: the trees are then built for the
+# synchronizers' timing and test_mode still gets buffers of its own. With the clk
+# synchronizer at the middle of the die, 1.0 ns later left the path from the west
+# edge into u_lane2 0.31 ns short on one lane view (run record 18). scan_en
+# reaches clock gates whose clock comes about 1.7 ns early, so layout gives it
+# 3.0 ns. Sign-off holds both constant in each mode.
 if {$mode eq "layout"} {
     # test_mode is static in every mode, so its earliest arrival is its latest,
     # and hold repair does not slow the reset trees for it.
-    set_input_delay {*}$core -max 1.0 [get_ports test_mode]
-    set_input_delay {*}$core -min 1.0 [get_ports test_mode]
+    set_input_delay {*}$core -max 0.0 [get_ports test_mode]
+    set_input_delay {*}$core -min 0.0 [get_ports test_mode]
     # The lanes' reset pins are held to their budget of 5.5 ns, less 0.3 ns, from
     # the launching register's clock, since timing through the lane's view
     # alone lets the reset tree spend the lane's own share.

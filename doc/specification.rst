@@ -557,6 +557,12 @@ strip just east of it, and its 32 read data registers into a 16 um strip
 under it. The rest of each gap between macros is kept free of cells for the
 wires.
 
+The ``clk`` reset synchronizer and its ``test_mode`` select are fenced into a
+30 by 20 um box at the middle of the die, 6 um above the lane band, so that no
+lane's ``rst_n`` lies more than about 1.3 mm of wire from it. Beside the reset
+port on the west edge, ``u_lane3`` lay 2.6 mm away, and its buffer chain
+missed the pin's 5.2 ns bound on one lane view (run record 18).
+
 SRAM rows and the 6.9 um rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

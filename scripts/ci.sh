@@ -71,7 +71,7 @@ step flow-top make BUILD="$build" top
 step routed-top python3 scripts/check_routed.py --level itof_top --reports "$build/itof_top/reports"
 step hold-cells make BUILD="$build" hold-cells
 step hold-cells-bad make BUILD="$build" hold-cells-bad
-step hold-cells-gated make BUILD="$build" hold-cells-gated
+step hold-cells-copies make BUILD="$build" hold-cells-copies
 
 # HAND-OFF VIEWS
 step handoff-check make BUILD="$build" handoff-check

@@ -213,6 +213,33 @@ foreach inst [$block getInsts] {
     [list $west [expr {$south - $halo - $fence_depth}] $east [expr {$south - $halo}]]
 }
 
+# CLK RESET SYNCHRONIZER
+# The synchronized reset feeds every lane's rst_n pin, each within 5.2 ns of the
+# synchronizer's clock. Placed beside the reset port on the west edge, it left
+# 2.6 mm of wire to u_lane3, whose buffer chain took 4.2 ns at ss and missed by
+# 0.28 ns on one lane view. The synchronizer and its test-mode select are fenced
+# at the middle of the lanes' north edge, which halves the farthest lane's run.
+set reset_pin [$block findITerm "[lindex $lanes 0]/rst_n"]
+if {$reset_pin eq "NULL"} {
+  utl::error FLW 110 "[lindex $lanes 0] has no rst_n pin"
+}
+set reset_driver [[[$reset_pin getNet] getFirstOutput] getInst]
+set reset_stages [registers_behind $reset_pin 2]
+foreach stage $reset_stages {
+  foreach input [$stage getITerms] {
+    if {[$input isInputSignal] && [[$input getMTerm] getName] eq "D"} {
+      lappend reset_stages {*}[registers_behind $input 0]
+    }
+  }
+}
+set reset_stages [lsort -unique $reset_stages]
+if {[llength $reset_stages] != 2 || [lsearch -glob [lmap inst $reset_stages { $inst getName }] *stage1*] < 0} {
+  utl::error FLW 111 "the lanes' reset does not come from a two-stage synchronizer: [lmap inst $reset_stages { $inst getName }]"
+}
+set reset_x [expr {$die_width / 2.0}]
+fence clk_reset [list $reset_driver {*}$reset_stages] \
+  [list [expr {$reset_x - 15.0}] [expr {$lane_top + 6.0}] [expr {$reset_x + 15.0}] [expr {$lane_top + 26.0}]]
+
 # CHANNELS BETWEEN SRAMS
 # The placer fills these with logic that the router then cannot get past, so
 # they are kept free for wires, but for the read address fences on their west.

@@ -69,7 +69,11 @@ set_input_delay {*}$apb -max 8.0 [get_ports scan_in[0]]
 set_input_delay {*}$apb -min 0.0 [get_ports scan_in[0]]
 set_output_delay {*}$apb -max 8.0 [get_ports scan_out[0]]
 set_output_delay {*}$apb -min 0.0 [get_ports scan_out[0]]
-set core_scan_inputs [get_ports {scan_en test_mode}]
+# Layout leaves test_mode untimed (below).
+set core_scan_inputs [get_ports scan_en]
+if {$mode ne "layout"} {
+    lappend core_scan_inputs [get_ports test_mode]
+}
 set core_scan_outputs {}
 for {set chain 1} {$chain < 20} {incr chain} {
     lappend core_scan_inputs [get_ports scan_in[$chain]]
@@ -81,23 +85,27 @@ set_output_delay {*}$core -max 4.0 $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
 # Layout times the scan controls at the function period only so that shift paths
-# get hold repair. test_mode selects the raw reset ports past their synchronizers
-# and reaches every reset pin through the reset trees, so layout lets it start at
-# the registers' mean clock arrival: the trees are then built for the
-# synchronizers' timing and test_mode still gets buffers of its own. With the clk
-# synchronizer at the middle of the die, 1.0 ns later left the path from the west
-# edge into u_lane2 0.31 ns short on one lane view (run record 18). scan_en
-# reaches clock gates whose clock comes about 1.7 ns early, so layout gives it
-# 3.0 ns. Sign-off holds both constant in each mode.
+# get hold repair. scan_en reaches clock gates whose clock comes about 1.7 ns
+# early, so layout gives it 3.0 ns. Sign-off holds both constant in each mode.
 if {$mode eq "layout"} {
-    # test_mode is static in every mode, so its earliest arrival is its latest,
-    # and hold repair does not slow the reset trees for it.
-    set_input_delay {*}$core -max 0.0 [get_ports test_mode]
-    set_input_delay {*}$core -min 0.0 [get_ports test_mode]
+    # test_mode is static in every mode, and sign-off holds it constant in
+    # each. Layout leaves its paths untimed, with no clock and no bound, so no
+    # repair slows the reset trees for it; slew and load repair still buffers
+    # it. Timed from the registers' mean arrival, or bounded from its port as
+    # the reset ports are, its run from the west edge to the synchronizers'
+    # select at the middle of the die left the flow 0.31, 0.06 and 0.12 ns
+    # short on three builds (run record 18).
     # The lanes' reset pins are held to their budget of 5.5 ns, less 0.3 ns, from
     # the launching register's clock, since timing through the lane's view
     # alone lets the reset tree spend the lane's own share.
     set_max_delay 5.2 -ignore_clock_latency -from [all_registers -clock clk] -to [get_pins u_lane*/rst_n]
+    # In scan shift rst_n reaches every register within 10 ns of the port (RESETS,
+    # below), the lanes' registers too. The lane's view takes its own clock
+    # insertion, up to 1.84 ns in the slow view, off the setup arc of its rst_n,
+    # so the port's paths into the lanes' pins are held to 10 ns less 2.0 ns.
+    # Without this, flat timing in shift mode read -0.19 ns into u_lane0 once the
+    # synchronizer and its select stood at the middle of the die (run record 18).
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_lane*/rst_n]
     # The job and template buses are held to their budget of 6.5 ns the same
     # way. With the lanes' own tree at 1.8 ns the view's setup arcs let the bus
     # into u_lane3 take 6.72 ns.

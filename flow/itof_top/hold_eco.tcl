@@ -28,14 +28,17 @@ report_corners hold_eco_before
 # extraction still finds. Hold is repaired to 0.05 ns where it misses that,
 # and no further: the hook names the router's option for that where it is
 # needed (hold_repair_options).
-# Setup is repaired on the extraction first, to 0.05 ns, since global route
-# timed the taps as the tree stage had balanced them on placement estimates:
-# in one build a collector path from the capture gate's tap into a band tap's
-# far leaf read -0.54 ns here and had not been repaired at global route.
+# Setup is repaired on the extraction first, since global route timed the
+# taps as the tree stage had balanced them on placement estimates: in one
+# build a collector path from the capture gate's tap into a band tap's far
+# leaf read -0.54 ns here and had not been repaired at global route. It aims
+# at 0.15 ns, as global route does: flat timing counts the stream ports from
+# the mean arrival of every register, the lanes' too, and read result_ready
+# into the collector 0.08 to 0.14 ns worse than this view (run record 18).
 remove_fillers
 set changed [routed_repair {repair_design -slew_margin 10 -cap_margin 10}]
 utl::report "slew and load repair on the extraction: $changed cells added or resized"
-set changed [routed_repair {repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffer_removal}]
+set changed [routed_repair {repair_timing -setup -setup_margin 0.15 -skip_last_gasp -skip_buffer_removal}]
 utl::report "setup repair: $changed cells added or resized"
 set changed [routed_repair {repair_timing -hold -hold_margin 0.05 {*}$::hold_repair_options -skip_pin_swap -skip_gate_cloning}]
 utl::report "hold repair: $changed cells added or resized"

@@ -102,16 +102,16 @@ lower limit for the block's levels, based on the measured drops:
 ==========================  ======  ==================  ==================
 level                       budget  VDD (measured)      VSS (measured)
 ==========================  ======  ==================  ==================
-top grid                    2.0%    0.669% (12.0 mV)    0.607% (10.9 mV)
-inside a lane               1.0%    0.058% (1.05 mV)    0.057% (1.03 mV)
-block, both levels          3.0%    0.727%              0.665%
-left of 3% for the chip     \-      2.273%              2.335%
+top grid                    2.0%    0.554% (9.97 mV)    0.503% (9.05 mV)
+inside a lane               1.0%    0.025% (0.46 mV)    0.018% (0.32 mV)
+block, both levels          3.0%    0.579%              0.521%
+left of 3% for the chip     \-      2.421%              2.479%
 ==========================  ======  ==================  ==================
 
 The block figure adds the worst point of each level, which need not be the same
 place, so it errs high. The drop uses 5 mW per SRAM, an estimate (see
 `SRAM models`_), and the logic's activity from the testbench's workload run, in
-which the block draws 225.4 mW at the typical corner.
+which the block draws 202.7 mW at the typical corner (run record 18).
 
 Clocks
 ------
@@ -142,12 +142,12 @@ both levels:
 =========  ===========  ========  ========  ======================
 clock      corner       earliest  latest    stream port reference
 =========  ===========  ========  ========  ======================
-``clk``    ss, 1.60 V   4.528     4.988     5.115
-``clk``    tt, 1.80 V   2.508     2.795     2.865
-``clk``    ff, 1.95 V   1.647     1.849     1.894
-``pclk``   ss, 1.60 V   1.431     1.529     \-
-``pclk``   tt, 1.80 V   0.775     0.844     \-
-``pclk``   ff, 1.95 V   0.515     0.570     \-
+``clk``    ss, 1.60 V   4.774     5.081     5.255
+``clk``    tt, 1.80 V   2.624     2.868     2.944
+``clk``    ff, 1.95 V   1.722     1.896     1.941
+``pclk``   ss, 1.60 V   1.485     1.587     \-
+``pclk``   tt, 1.80 V   0.802     0.893     \-
+``pclk``   ff, 1.95 V   0.531     0.604     \-
 =========  ===========  ========  ========  ======================
 
 The stream ports' budgets below count from a reference register whose
@@ -155,9 +155,9 @@ arrival lies nearest the mean arrival of the registers at every corner. The
 reference column is the clock latency that timing adds to a stream port's
 budget: that register's late arrival, with the 5% late derate. The earliest
 and latest columns are midway between early and late. Within ``clk`` the registers and SRAM clock
-pins of both levels spread over 0.478 ns at ss, 0.287 ns at tt and 0.201 ns
+pins of both levels spread over 0.307 ns at ss, 0.243 ns at tt and 0.174 ns
 at ff, the top's taps set up to 0.15 ns early where that helps hold between
-them. All figures are of run record 16 (release 1.3's design).
+them. All figures are of run record 18 (release 1.4's design).
 
 Port budgets
 ------------
@@ -287,20 +287,20 @@ drop are estimates as well.
 Open items
 ----------
 
-The block is signed off at both levels (run records 09, 14 and 16, release
-1.3). Open, and listed in the README:
+The block is signed off at both levels (run records 09, 14, 16 and 18,
+release 1.4). Open, and listed in the README:
 
-* The lane's own tree spreads its registers over 0.170 ns at ss, against a
-  target of 0.15 ns. The specification gives the lane 0.18 ns of the 0.6 ns
-  skew within ``clk``, and the whole block reads 0.478 ns.
-* The lane draws 31.5 mW (estimate), 16.0 mW of it in its clock network,
-  against our release 1.1 target of 23.0 mW (run record 11). A gated lane
-  tree reads 25.8 mW but is not released (run record 16). It changes no
-  view or budget given here.
-* Release 1.3 repairs the top's hold once, after its routed clock rounds
-  (32 cells, run record 16). The block's internal hold slack is +0.051 ns at
-  ff, flat and at sign-off; the budgets and views given here are unchanged
-  in form, and their figures come from the release 1.3 build.
+* The lane draws 25.8 mW (estimate), 10.4 mW of it in its clock network,
+  against our release 1.1 target of 23.0 mW (run record 18). Its gated tree
+  spreads its registers over 0.144 ns at ss, within the specification's
+  0.18 ns, and the whole block reads 0.307 ns.
+* The top repairs hold once, after its routed clock rounds (12 cells, run
+  record 18). The block's internal hold slack is +0.051 ns at ff, flat and
+  at sign-off. The budgets and views given here are unchanged in form, and
+  their figures come from the release 1.4 build.
+* The block's ``clk`` reset synchronizer stands at the middle of the die,
+  above the lanes (Specification, section Floorplan). In scan shift
+  ``rst_n`` reaches every register within 10 ns of the pin, through it.
 * Every timing figure on an SRAM path, the block's power and its static drop
   rest on the SRAMs' typical-only Liberty and the 5 mW estimate.
 * Seven mutants of the sign-off's draw survive, each shown in the

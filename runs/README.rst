@@ -70,6 +70,14 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 17   dfe7f56  fit_lane  release       +0.243   0        +0.070   0         0      437,092      PASS
 17   dfe7f56  itof_top  release       +0.548   0        +0.051   0         0      128,327      PASS
 17   dfe7f56  both      flat, ss      +0.243   0        +0.051   \-        \-     \-           flat
+18   \-       itof_top  route         +0.102   0        +0.051   0         0      \-           fence
+18   \-       itof_top  route         -0.306   -1.296   +0.051   0         0      \-           copies
+18   4b1368d  itof_top  sign-off      +0.204   0        +0.051   0         0      128,995      202.5 mW
+18   4b1368d  both      flat, ss      -0.185   -4.514   +0.244   \-        \-     \-           shift
+18   \-       itof_top  route         -0.119   \-       +0.051   0         0      \-           test_mode
+18   4fa9b4b  fit_lane  sign-off      +0.144   0        +0.085   0         0      425,098      record
+18   4fa9b4b  itof_top  sign-off      +0.348   0        +0.051   0         0      131,086      record
+18   4fa9b4b  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           12 hold
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -97,7 +105,14 @@ record check, and the flow's own final timing), "52 hold" the top on the
 e935ca1 gated lane with its flat timing, "gated" the top on the cb91885
 gated lane, which missed setup, and "32 hold" the top on release 1.2's lane
 under the same flow (flow's own final timing), and "record" is ``make
-signoff`` with ``--record`` on 25e1b66 (top figures shown). Records:
+signoff`` with ``--record`` on 25e1b66 (top figures shown). In record 18,
+"fence" is the gated lane's top with the reset synchronizer fenced mid-die
+(it also passed sign-off), "copies" the same flow on release 1.2's lane,
+"202.5 mW" the 4b1368d top's sign-off, "shift" that build's flat timing,
+which failed in shift mode (hold column at ss), "test_mode" a working-tree
+build whose layout-only ``test_mode`` path missed, and "record" ``make
+signoff`` with ``--record`` on 4fa9b4b, whose flat row counts 12 hold cells.
+Records:
 
 - 01_first_synthesis.rst
 - 02_lane_area.rst
@@ -116,6 +131,8 @@ signoff`` with ``--record`` on 25e1b66 (top figures shown). Records:
 - 15_lane_tree_routed_balance.rst
 - 16_gated_lane_and_hold_aware_taps.rst
 - 17_release_1_3.rst
+- 18_gated_lane_released.rst
+- 19_release_1_4.rst
 
 Releases
 --------
@@ -158,24 +175,25 @@ margin. The top's hold slack at sign-off is +0.051 ns against +0.113 ns, and
 flat hold at ff +0.051 ns against +0.114 ns, because the old figures came
 from padding.
 
-=============================  ==================  ====================  ====================  ====================
-figure                         1.0 (aa4c3e7)       1.1 (932e5ff)         1.2 (5c9d6b0)           1.3 (dfe7f56)
-=============================  ==================  ====================  ====================  ====================
-design and GDS                 as built            equal to 1.0 byte     lane equal to 1.0,      lane equal to 1.0,
-                                                   for byte              top with the new        top with new clock
-                                                                         hold repair             rounds and hold eco
-lane setup / hold, sign-off    +0.243 / +0.070 ns  +0.243 / +0.070 ns    +0.243 / +0.070 ns      +0.243 / +0.070 ns
-top setup / hold, sign-off     +0.389 / +0.113 ns  +0.389 / +0.113 ns    +0.376 / +0.051 ns      +0.548 / +0.051 ns
-flat setup ss / hold ff        +0.243 / +0.114 ns  +0.243 / +0.114 ns    +0.214 / +0.051 ns      +0.243 / +0.051 ns
-flat insertion / skew, ss      5.140 / 0.381 ns    5.140 / 0.381 ns      5.008 / 0.353 ns        4.988 / 0.478 ns
-top hold cells (target 150)    1,653               1,653, open           127, met                32, met
-top cell area                  137,887 um2         137,887 um2           130,286 um2             128,327 um2
-lane / top power               31.5 / 225.4 mW     31.5 / 225.4 mW       31.5 / 225.2 mW         31.5 / 225.1 mW
-power by group                 not reported        both levels           both levels             both levels
-lane power target 23.0 mW      none                open, three lane      open, as in 1.1         open, gated option
-                                                   designs (record 11)                           25.8 mW (record 16)
-lane tree plan review          none                nine cases            as in 1.1               as in 1.1, plus C1-C10
-=============================  ==================  ====================  ====================  ====================
+===========================  ==================  ===================  ==================  ======================  =======================
+figure                       1.0 (aa4c3e7)       1.1 (932e5ff)        1.2 (5c9d6b0)       1.3 (dfe7f56)           1.4 (4fa9b4b)
+===========================  ==================  ===================  ==================  ======================  =======================
+design and GDS               as built            equal to 1.0 byte    lane equal to 1.0,  lane equal to 1.0,      gated lane, top
+                                                 for byte             top with the new    top with new clock      with its reset
+                                                                      hold repair         rounds and hold eco     synchronizer mid-die
+lane setup / hold, sign-off  +0.243 / +0.070 ns  +0.243 / +0.070 ns   +0.243 / +0.070 ns  +0.243 / +0.070 ns      +0.144 / +0.085 ns
+top setup / hold, sign-off   +0.389 / +0.113 ns  +0.389 / +0.113 ns   +0.376 / +0.051 ns  +0.548 / +0.051 ns      +0.348 / +0.051 ns
+flat setup ss / hold ff      +0.243 / +0.114 ns  +0.243 / +0.114 ns   +0.214 / +0.051 ns  +0.243 / +0.051 ns      +0.144 / +0.051 ns
+flat insertion / skew, ss    5.140 / 0.381 ns    5.140 / 0.381 ns     5.008 / 0.353 ns    4.988 / 0.478 ns        5.081 / 0.307 ns
+top hold cells (target 150)  1,653               1,653, open          127, met            32, met                 12, met
+top cell area                137,887 um2         137,887 um2          130,286 um2         128,327 um2             131,086 um2
+lane / top power             31.5 / 225.4 mW     31.5 / 225.4 mW      31.5 / 225.2 mW     31.5 / 225.1 mW         25.8 / 202.7 mW
+lane spread, slow view       0.170 ns            0.170 ns             0.170 ns            0.170 ns                0.144 ns
+power by group               not reported        both levels          both levels         both levels             both levels
+lane power target 23.0 mW    none                open, three lane     open, as in 1.1     open, gated option      open, 25.8 mW
+                                                 designs (record 11)                      25.8 mW (record 16)     (record 18)
+lane tree plan review        none                nine cases           as in 1.1           as in 1.1, plus C1-C10  as in 1.3
+===========================  ==================  ===================  ==================  ======================  =======================
 
 After release 1.2, a fourth lane tree took record 11's gated tree and
 balanced its leaves again on the routed extraction in three clock eco rounds
@@ -200,3 +218,15 @@ Its top setup at sign-off rose to +0.548 ns, and the skew within ``clk``
 rose to 0.478 ns by the taps' offsets. The gated lane tree stands on main as
 ``LANE_TREE=gated`` (25.8 mW, 0.144 ns of spread in the slow view), but the
 top built on its last view missed setup, so it is not released.
+
+Release 1.4 carries the gated lane tree of record 16 and changes the top's
+floorplan and layout constraints (record 18). The ``clk`` reset synchronizer
+and its ``test_mode`` select stand fenced at the middle of the die, so that
+no lane's ``rst_n`` lies more than about 1.3 mm from it; layout holds
+``rst_n``'s paths into the lanes to the shift-mode bound less the lanes'
+own clock insertion, leaves the static ``test_mode`` untimed, and the hold
+eco repairs setup to 0.15 ns. The lane fell from 31.5 to 25.8 mW and its
+spread from 0.170 to 0.144 ns, the block from 225.1 to 202.7 mW, and the
+top's hold cells from 32 to 12 (18 on release 1.2's lane). The lane's setup
+margin fell from +0.243 to +0.144 ns, on the template address into the
+gate copies, whose clocks come from the taps ahead of the registers.

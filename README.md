@@ -11,73 +11,75 @@ sample evaluators a lane.
 
 ![routed top](runs/images/itof_top_routed.png)
 
-The routed lane is in `runs/images/fit_lane_routed.png`, and its clock tree in
-`runs/images/fit_lane_clock_tree.png`.
+The routed lane is in `runs/images/fit_lane_routed.png`, and the clock trees
+of both levels in `runs/images/fit_lane_clock_tree.png` and
+`runs/images/itof_top_clock_tree.png`.
 
 ## Targets and results
 
-Every figure comes from run record 16's record run of release 1.3's design
-at commit 25e1b66, which the release run of release 1.3 (commit dfe7f56, run
-record 17) repeated, unless its row names another record. Estimates are marked:
-every figure on an SRAM path rests on the SRAMs' typical-only Liberty, and
-power and IR drop on 5 mW a SRAM, which no model gives.
+Every figure comes from run record 18's record run of release 1.4's design
+at commit 4fa9b4b, unless its row names another record. Release 1.4 is the
+commit that adds run record 18; its release run from a clean clone is to be
+run record 19. Estimates are
+marked: every figure on an SRAM path rests on the SRAMs' typical-only
+Liberty, and power and IR drop on 5 mW a SRAM, which no model gives.
 
 | target (the specification's) | limit | measured | record (commit) |
 |---|---|---|---|
-| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 16, 17 |
+| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 18 |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
 | lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | 02, 09 (d48ca59) |
 | lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2 | 02 |
 | lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 (d48ca59 lane, f8a0ee2 top) |
 | outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 (f8a0ee2) |
-| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.243, hold +0.070 ns, 31.5 mW (estimate) | 16, 17 |
-| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.548, hold +0.051 ns, 225.1 mW with the lanes (estimate) | 16, 17 |
-| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.243 ns (ss), hold +0.051 ns (ff), +0.125 ns (tt) | 16, 17 |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 4.988 ns (flat, ss) | 16, 17 |
-| lane clock pin to its flops | 2.0 ns | 1.606 to 1.776 ns (slow view) | 09 (d48ca59 lane, f8a0ee2 top) |
-| skew within clk across both levels | at most 0.6 ns | 0.478 ns (flat, ss; the taps' hold offsets took it from 0.353) | 16, 17 |
-| skew inside a lane | 0.18 ns (0.15 ns target) | 0.170 ns (open against the target; the gated lane option reads 0.144 ns) | 09 (d48ca59 lane, f8a0ee2 top), 16 |
-| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | budget table (25e1b66), 16, 17 |
-| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.058% VPWR, 0.057% VGND; top 0.669% VDD, 0.607% VSS (estimates) | 16, 17 |
-| static IR drop, both levels added | 3% a rail | 0.727% VDD, 0.665% VSS (estimates) | 09 (d48ca59 lane, f8a0ee2 top) |
-| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 16, 17, CI |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.144, hold +0.085 ns, 25.8 mW (estimate) | 18 |
+| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.348, hold +0.051 ns, 202.7 mW with the lanes (estimate) | 18 |
+| block sign-off power (release 1.3 target, ours) | at most 205 mW (estimate) | 202.7 mW (estimate) | 18 |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.144 ns (ss), hold +0.051 ns (ff), +0.118 ns (tt) | 18 |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.081 ns (flat, ss) | 18 |
+| lane clock pin to its flops | 2.0 ns | 1.692 to 1.837 ns (slow view) | 16, 18 |
+| skew within clk across both levels | at most 0.6 ns | 0.307 ns (flat, ss) | 18 |
+| skew inside a lane | 0.18 ns (0.15 ns target) | 0.144 ns (slow view) | 16, 18 |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | budget table (4fa9b4b), 18, 19 |
+| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.025% VPWR, 0.018% VGND; top 0.554% VDD, 0.503% VSS (estimates) | 18 |
+| static IR drop, both levels added | 3% a rail | 0.579% VDD, 0.521% VSS (estimates) | 18 |
+| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 18, CI |
 | coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 09 (d48ca59, f8a0ee2), CI |
-| lane sign-off power, workload activity (release 1.1 target, ours) | at most 23.0 mW | 31.5 mW, open (the gated lane option reads 25.8 mW) | 11, 16 |
-| cells added by the top's hold repair, all stages (release 1.1 target, ours) | at most 150 | 32 (`make hold-cells`; 127 in release 1.2) | 16, 17 |
-| the same on the gated lane (release 1.3 target, ours) | at most 150 | 41 (`make hold-cells-gated`; 238 under release 1.2's flow) | 16 |
+| lane sign-off power, workload activity (release 1.1 target, ours) | at most 23.0 mW | 25.8 mW, open (release 1.3's target of 26.0 mW met) | 18 |
+| cells added by the top's hold repair, all stages (release 1.1 target, ours) | at most 150 | 12 (`make hold-cells`) | 18 |
+| the same on release 1.2's lane (release 1.3 target, ours) | at most 150 | 18 (`make hold-cells-copies`) | 18 |
 
 ## Power by group
 
-Sign-off power at tt with the workload's activity (run record 16). At the top
+Sign-off power at tt with the workload's activity (run record 18). At the top
 the four lanes count as macros; the SRAMs' share is an estimate.
 
 | level | clock network | registers | combinational | macros | total |
 |---|---|---|---|---|---|
-| fit_lane | 16.0 mW | 7.2 mW | 8.4 mW | none | 31.5 mW |
-| itof_top | 7.6 mW | 5.0 mW | 2.1 mW | 210.4 mW (lanes 166.1, SRAMs 44.3) | 225.1 mW |
+| fit_lane | 10.4 mW | 7.1 mW | 8.3 mW | none | 25.8 mW |
+| itof_top | 7.9 mW | 5.0 mW | 2.1 mW | 187.7 mW (lanes 143.3, SRAMs 44.3) | 202.7 mW |
 
 ## Status
 
-The current release is release 1.3, commit dfe7f56. From a clean clone of
-it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
-release bars, and every own check passed (run record 17); the record run of
-run record 16 wrote the figures of `runs/signoff.csv`. Both levels are
+The current release is release 1.4, the commit that adds run record 18,
+whose record run of 4fa9b4b gave SIGNOFF PASS at both levels with every own
+check and wrote the figures of `runs/signoff.csv`. Its release run from a
+clean clone is to be run record 19; until then release 1.3 (commit dfe7f56,
+run record 17) is the last release that a clean clone has rebuilt. Both levels are
 signed off in both modes at ss, tt and ff, each corner on its own extraction
-(maximum RC at ss, minimum at ff), with their figures in `runs/signoff.csv`.
-Flat timing across both levels is clean in both modes at the three corners,
-and every lane port budget covers its flat arrival in all four instances.
+(maximum RC at ss, minimum at ff). Flat timing across both levels is clean in
+both modes at the three corners, and every lane port budget covers its flat
+arrival in all four instances.
 
-Against release 1.2 (commit 5c9d6b0), only the top's clock ecos and hold
-repair changed (run record 16). Three routed rounds set each tap by the
-number and sizes of its delay cells and set taps up to 0.15 ns early where
-that leaves fewer paths between taps short of hold, and hold is repaired
-once, on the extraction of the balanced tree. The top's hold cells fell from
-127 to 32, and on three views of the gated lane option the same flow needs
-41 to 56, where release 1.2's flow needed 238 on one of them.
-The lane is still the lane of release 1.0. The lane's gated tree is on main
-as the option `LANE_TREE=gated` (25.8 mW, 0.144 ns of spread), but the top
-built on its last view missed setup at ss, so it is not released. Releases
-1.0 to 1.3 are compared in Runs, section Releases (in `runs/`).
+Against release 1.3 (commit dfe7f56), release 1.4 carries the gated lane
+tree (25.8 mW against 31.5, 0.144 ns of spread against 0.170), and the top
+fences its `clk` reset synchronizer at the middle of the die, so that no
+lane's `rst_n` lies more than about 1.3 mm from it (run record 18). Layout
+now holds `rst_n`'s paths into the lanes to the shift-mode bound less the
+lanes' own clock insertion, leaves the static `test_mode` untimed, and
+repairs setup in the hold eco to 0.15 ns. The block's power fell from 225.1
+to 202.7 mW, and the top's hold cells from 32 to 12. Releases 1.0 to 1.4
+are compared in Runs, section Releases (in `runs/`).
 
 ## What is closed and what is open
 
@@ -89,48 +91,47 @@ Closed:
   followed at f0eafca for a failing directed test (`+test=restart`), listed
   in the Specification, section RTL freeze.
 - Constraints by mode and level (`constraints/`).
-- Both levels routed to GDS and signed off. The lane has a clock tree designed
-  from its floorplan, and a gated tree as the option `LANE_TREE=gated`. The
-  top's routed clock taps are set again on their own extraction by three eco
-  rounds, with hold between taps in view, followed by a hold eco that also
-  repairs setup, a slew and load eco and a patch of the routed wires' gaps
-  under the least hole area.
+- Both levels routed to GDS and signed off. The lane's gated tree is
+  balanced again in three routed rounds (`LANE_TREE=gated`, the default);
+  `LANE_TREE=copies` still builds release 1.2's lane. The top's routed clock
+  taps are set again on their own extraction by three eco rounds, with hold
+  between taps in view, followed by a hold eco that also repairs setup, a
+  slew and load eco and a patch of the routed wires' gaps under the least
+  hole area.
 - Own scripts: floorplan check, routed-level check (router markers and
   antennas of every routing stage and every eco round, slew and load, slack),
   scan shift through all 20 chains, four-state reset check, equivalence of
   each level's last netlist, flat timing with the stream port reference, the
   budget table, the lane probes, the hand-off check and the top's hold-cell
   count, each with its bad-input test.
-- The top's hold repair within the release 1.1 target on two lane views: 32
-  cells on the released lane and 41 on the gated lane option, against 150
-  (run record 16). `make hold-cells` and `make hold-cells-gated` count them.
+- The lane's spread: 0.144 ns in the slow view, within the 0.15 ns target
+  and the specification's 0.18 ns (run records 16 and 18).
+- The top's hold repair within the release 1.1 target on two lane views: 12
+  cells on the released lane and 18 on release 1.2's, against 150 (run
+  record 18). `make hold-cells` and `make hold-cells-copies` count them.
+- The block's sign-off power within the 205 mW estimate target.
 
-Open (the first two stand in `signoff/pending` as `lane_clock_spread` and
-`lane_clock_power`):
-- The released lane's registers spread 0.170 ns at ss in its slow view,
-  against a 0.15 ns target (run record 09). The specification gives the lane
-  0.18 ns of the 0.6 ns skew within clk.
-- The released lane's sign-off power is 31.5 mW against the release 1.1
-  target of 23.0 mW. Its tree clocks 886 gate copies and 130 feeds every
-  cycle.
-- The gated lane option (`LANE_TREE=gated`, run record 16) meets both of
-  those but the power target: 0.144 ns of spread, 25.8 mW, and sign-off's
-  clock and power checks pass. The top built on its last view missed setup
-  at ss (-0.28 ns on the reset's buffer chain into a lane, after -0.54 ns on
-  the collector), so it is not released. It keeps 344 gate copies, which
-  power up apart from their gate until the second clock edge, so the lane's
-  equivalence compares outputs from that edge on. The trees of run records
-  11 and 15 came from work that did not land in the repository; this option
-  rebuilds record 11's tree stage and rounds written again from record 15.
-- Weakness of the top's flow: the top's synthesis reads the lane's view, so
-  a small change of the lane's view changes the top's netlist and placement.
-  Its hold count now held on three lane views (32, 41 and 52 cells), but its
-  setup on the collector and the lanes' reset did not (run record 16).
+Open (the first stands in `signoff/pending` as `lane_clock_power`):
+- The lane's sign-off power is 25.8 mW against the release 1.1 target of
+  23.0 mW. Its gated tree still clocks its 344 gate copies and the plain
+  registers' leaves every cycle. Five lane trees missed it; the lowest, at
+  23.9 mW, spread its registers 0.342 ns (run record 11).
+- The lane's gate copies power up apart from their gate until the second
+  clock edge, so the lane's equivalence compares outputs from that edge on.
+- Weakness of the top's flow: the top's synthesis reads the lane's view, and
+  its placement follows its constraints, so a small change of either moves
+  the top's netlist and placement. Its hold count ran from 12 to 110 cells on
+  the builds of run record 18, within 150 on every one, and its setup or
+  flat timing missed on seven of its eleven builds until the reset and test
+  paths were bounded as they are now. The long reset and test paths are buffered by slew repair, pass after
+  pass, and timing repair mends them only where they miss.
+- The lane's setup margin at sign-off is +0.144 ns (+0.243 ns on release
+  1.2's lane), bound by the template address into the table's gate copies,
+  whose clock pins sit at the taps ahead of the registers.
 - The top's hold margin at sign-off is +0.051 ns, and flat hold at ff
-  +0.051 ns. That is the hold eco's 0.05 ns aim on the extraction, with
-  nothing kept in hand beyond it (release 1.1 read +0.113 ns from padding).
-  The lane's input hold margin is 70 ps at ff against the budget's 0 ns
-  minimum input delay.
+  +0.051 ns. That is the hold eco's 0.05 ns aim on the extraction,
+  with nothing kept in hand beyond it. The lane's worst hold is an input's,
+  +0.085 ns at ff against the budget's 0 ns minimum input delay.
 - Seven mutant survivors change no output under any input. The
   specification, section Mutants that no port shows, gives each reason, and
   the sign-off's prover does not decide them.
@@ -159,11 +160,11 @@ OpenROAD, KLayout, Verilator and Python 3.
   reset, equivalence, floorplan, lane probes, hand-off check, the top's hold
   cells, flat timing and the budget table).
 - `make lane` and `make top` build each level to its GDS in `build/`.
-  `LANE_TREE=gated` builds the lane with its gated tree instead (use a build
-  folder of its own, as `make hold-cells-gated` does in `build/gated/`).
+  `LANE_TREE=copies` builds release 1.2's lane instead (use a build folder
+  of its own, as `make hold-cells-copies` does in `build/copies/`).
 - `make handoff`, `make check-floorplan`, `make equiv`, `make scan-shift`,
   `make reset-x`, `make flat-timing`, `make budget-table`, `make lane-probes`,
-  `make hold-cells`, `make hold-cells-gated` and `make early`, each with a
+  `make hold-cells`, `make hold-cells-copies` and `make early`, each with a
   `-bad` variant where it applies.
 - `signoff run signoff/fit_lane.toml`, then `signoff run signoff/itof_top.toml`,
   run the whole sign-off (about 11 and 12 minutes).

@@ -78,6 +78,9 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 18   4fa9b4b  fit_lane  sign-off      +0.144   0        +0.085   0         0      425,098      record
 18   4fa9b4b  itof_top  sign-off      +0.348   0        +0.051   0         0      131,086      record
 18   4fa9b4b  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           12 hold
+19   b9d4ab1  fit_lane  release       +0.144   0        +0.085   0         0      425,098      PASS
+19   b9d4ab1  itof_top  release       +0.348   0        +0.051   0         0      131,086      PASS
+19   b9d4ab1  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           flat
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -148,6 +151,7 @@ release  commit   run record
 1.1      932e5ff  12
 1.2      5c9d6b0  14
 1.3      dfe7f56  16, 17
+1.4      b9d4ab1  18, 19
 =======  =======  ==========
 
 Release 1.0 is the design signed off in record 09. Both GDS files of its
@@ -176,7 +180,7 @@ flat hold at ff +0.051 ns against +0.114 ns, because the old figures came
 from padding.
 
 ===========================  ==================  ===================  ==================  ======================  =======================
-figure                       1.0 (aa4c3e7)       1.1 (932e5ff)        1.2 (5c9d6b0)       1.3 (dfe7f56)           1.4 (4fa9b4b)
+figure                       1.0 (aa4c3e7)       1.1 (932e5ff)        1.2 (5c9d6b0)       1.3 (dfe7f56)           1.4 (b9d4ab1)
 ===========================  ==================  ===================  ==================  ======================  =======================
 design and GDS               as built            equal to 1.0 byte    lane equal to 1.0,  lane equal to 1.0,      gated lane, top
                                                  for byte             top with the new    top with new clock      with its reset

@@ -18,36 +18,35 @@ of both levels in `runs/images/fit_lane_clock_tree.png` and
 ## Targets and results
 
 Every figure comes from run record 18's record run of release 1.4's design
-at commit 4fa9b4b, unless its row names another record. Release 1.4 is the
-commit that adds run record 18; its release run from a clean clone is to be
-run record 19. Estimates are
+at commit 4fa9b4b, which the release run of release 1.4 (commit b9d4ab1, run
+record 19) repeated, unless its row names another record. Estimates are
 marked: every figure on an SRAM path rests on the SRAMs' typical-only
 Liberty, and power and IR drop on 5 mW a SRAM, which no model gives.
 
 | target (the specification's) | limit | measured | record (commit) |
 |---|---|---|---|
-| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 18 |
+| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | sign-off bench, 18, 19 |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
 | lane size (synthesis, E = 2) | about 22,000 cells planned | 32,861 cells (planned size corrected) | 02, 09 (d48ca59) |
 | lane cell area with scan flops (synthesis) | under 384,000 um2 | 380,588 um2 | 02 |
 | lane outline | at most 640,000 um2 | 795.8 um square, 633,298 um2 | 09 (d48ca59 lane, f8a0ee2 top) |
 | outline | within 7 mm2, about 1.6:1 | 3,340 x 2,090 um, 6.981 mm2, 1.598:1 | 04, 09 (f8a0ee2) |
-| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.144, hold +0.085 ns, 25.8 mW (estimate) | 18 |
-| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.348, hold +0.051 ns, 202.7 mW with the lanes (estimate) | 18 |
-| block sign-off power (release 1.3 target, ours) | at most 205 mW (estimate) | 202.7 mW (estimate) | 18 |
-| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.144 ns (ss), hold +0.051 ns (ff), +0.118 ns (tt) | 18 |
-| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.081 ns (flat, ss) | 18 |
+| lane sign-off (both modes, three corners, extracted, 5% derates) | SIGNOFF PASS | PASS: setup +0.144, hold +0.085 ns, 25.8 mW (estimate) | 18, 19 |
+| top sign-off (whole run) | SIGNOFF PASS | PASS: setup +0.348, hold +0.051 ns, 202.7 mW with the lanes (estimate) | 18, 19 |
+| block sign-off power (release 1.3 target, ours) | at most 205 mW (estimate) | 202.7 mW (estimate) | 18, 19 |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.144 ns (ss), hold +0.051 ns (ff), +0.118 ns (tt) | 18, 19 |
+| clock insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.081 ns (flat, ss) | 18, 19 |
 | lane clock pin to its flops | 2.0 ns | 1.692 to 1.837 ns (slow view) | 16, 18 |
-| skew within clk across both levels | at most 0.6 ns | 0.307 ns (flat, ss) | 18 |
+| skew within clk across both levels | at most 0.6 ns | 0.307 ns (flat, ss) | 18, 19 |
 | skew inside a lane | 0.18 ns (0.15 ns target) | 0.144 ns (slow view) | 16, 18 |
 | lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | budget table (4fa9b4b), 18, 19 |
-| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.025% VPWR, 0.018% VGND; top 0.554% VDD, 0.503% VSS (estimates) | 18 |
-| static IR drop, both levels added | 3% a rail | 0.579% VDD, 0.521% VSS (estimates) | 18 |
-| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 18, CI |
+| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.025% VPWR, 0.018% VGND; top 0.554% VDD, 0.503% VSS (estimates) | 18, 19 |
+| static IR drop, both levels added | 3% a rail | 0.579% VDD, 0.521% VSS (estimates) | 18, 19 |
+| mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 18, 19, CI |
 | coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 09 (d48ca59, f8a0ee2), CI |
-| lane sign-off power, workload activity (release 1.1 target, ours) | at most 23.0 mW | 25.8 mW, open (release 1.3's target of 26.0 mW met) | 18 |
-| cells added by the top's hold repair, all stages (release 1.1 target, ours) | at most 150 | 12 (`make hold-cells`) | 18 |
-| the same on release 1.2's lane (release 1.3 target, ours) | at most 150 | 18 (`make hold-cells-copies`) | 18 |
+| lane sign-off power, workload activity (release 1.1 target, ours) | at most 23.0 mW | 25.8 mW, open (release 1.3's target of 26.0 mW met) | 18, 19 |
+| cells added by the top's hold repair, all stages (release 1.1 target, ours) | at most 150 | 12 (`make hold-cells`) | 18, 19 |
+| the same on release 1.2's lane (release 1.3 target, ours) | at most 150 | 18 (`make hold-cells-copies`) | 18, 19 |
 
 ## Power by group
 
@@ -61,11 +60,10 @@ the four lanes count as macros; the SRAMs' share is an estimate.
 
 ## Status
 
-The current release is release 1.4, the commit that adds run record 18,
-whose record run of 4fa9b4b gave SIGNOFF PASS at both levels with every own
-check and wrote the figures of `runs/signoff.csv`. Its release run from a
-clean clone is to be run record 19; until then release 1.3 (commit dfe7f56,
-run record 17) is the last release that a clean clone has rebuilt. Both levels are
+The current release is release 1.4, commit b9d4ab1. From a clean clone of
+it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
+release bars, and every own check passed (run record 19); the record run of
+run record 18 wrote the figures of `runs/signoff.csv`. Both levels are
 signed off in both modes at ss, tt and ff, each corner on its own extraction
 (maximum RC at ss, minimum at ff). Flat timing across both levels is clean in
 both modes at the three corners, and every lane port budget covers its flat
@@ -154,7 +152,7 @@ synthesis, layout, simulation and equivalence tools named in
 OpenROAD, KLayout, Verilator and Python 3.
 
 - `make ci` runs every check that a landing must pass (the test command); a
-  clean clone of dfe7f56 passed its 26 steps in 32 minutes.
+  clean clone of b9d4ab1 passed its 26 steps in 29 minutes.
 - `make signoff` rebuilds every level to its GDS, runs the sign-off of each
   level with the release bars, and the own checks (scan shift, four-state
   reset, equivalence, floorplan, lane probes, hand-off check, the top's hold

@@ -203,7 +203,8 @@ mutants, top / lane (all)                28 / 29 of 30     28 / 29 of 30
 
 Flat setup binds inside the lanes and on ``result_ready`` into the
 collector's credit counter (+0.144 ns each at ss); the lane's own margin
-explains the first. The top's setup at sign-off, +0.348 ns, binds on
+explains the first. The top's setup at sign-off, +0.348 ns, is 0.028 ns
+under release 1.2's +0.376 ns and 0.200 ns under release 1.3's. It binds on
 ``result_ready`` too: its 5.0 ns input delay counts from the registers'
 mean arrival (5.13 ns, a dispatcher register), 0.54 ns after the clock
 reaches the collector's ``credits`` registers on a ``band0`` leaf, and the

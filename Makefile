@@ -611,3 +611,4 @@ signoff: lane top
 	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check hold-cells
 	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table
 include handoff.mk
+include eco1.mk

@@ -22,6 +22,9 @@ export FLOW_DIR = $(CURDIR)/flow
 # LEVELS
 LANE = $(BUILD)/fit_lane
 TOP = $(BUILD)/itof_top
+# The checks after layout read the top's final results from here, so that the
+# same checks serve an ECO's top (eco1.mk).
+TOP_FINAL ?= $(TOP)
 LANE_RTL ?= $(wildcard rtl/fit_*.v) rtl/itof_clock_gate.v
 TOP_RTL ?= $(filter-out rtl/fit_lane.v,$(wildcard rtl/itof_*.v)) rtl/fit_lane.v
 LANE_SDC = constraints/fit_lane.sdc
@@ -429,7 +432,7 @@ ci:
 CHECKS = $(BUILD)/checks
 SRAM_MODEL = $(BUILD)/kit/$(SRAM)_quiet.v
 LANE_NETLIST = $(LANE)/results/final.v
-TOP_NETLIST = $(if $(wildcard $(TOP)/results/final.v),$(TOP)/results/final.v,$(TOP)/results/place.v)
+TOP_NETLIST = $(if $(wildcard $(TOP_FINAL)/results/final.v),$(TOP_FINAL)/results/final.v,$(TOP)/results/place.v)
 TOP_NETLIST_FILES = $(SRAM_MODEL) $(LANE_NETLIST) $(TOP_NETLIST)
 scan_shift_run = SIM_RUN="$(call SIM_NETLIST,files.f,scan_shift_tb)" scripts/scan_shift.sh
 reset_x_run = SIM_RUN="$(call SIM_NETLIST,files.f,reset_x_tb)" scripts/reset_x.sh
@@ -498,10 +501,10 @@ lane-probes-bad: $(SRAM_MODEL)
 # under the count.
 HOLD_CELLS_MAX = 150
 hold_cells = python3 scripts/hold_cells.py --top itof_top --max $(2) --netlist $(1)
-hold-cells: $(TOP)/results/final.v
+hold-cells: $(TOP_FINAL)/results/final.v
 	$(call hold_cells,$<,$(HOLD_CELLS_MAX))
 
-hold-cells-bad: $(TOP)/results/final.v
+hold-cells-bad: $(TOP_FINAL)/results/final.v
 	@mkdir -p $(CHECKS)/hold_cells
 	head -c 3000000 $< > $(CHECKS)/hold_cells/final_cut.v
 	! $(call hold_cells,$(CHECKS)/hold_cells/final_cut.v,$(HOLD_CELLS_MAX))
@@ -537,9 +540,9 @@ flat_lane_spef = $(call spef,fit_lane,$(1))
 flat_lane_source = the lane's routed extraction with the kit's $(rc_$(1))-RC rule set
 TOP_CHECKPOINT = $(or $(lastword $(foreach stage,place cts global_route route,\
                      $(if $(wildcard $(TOP)/results/$(stage).odb),$(stage)))),place)
-ifneq ($(wildcard $(TOP)/results/final.odb),)
-FLAT_TOP_NETLIST = $(TOP)/results/final.v
-flat_top_spef = $(call spef,itof_top,$(1))
+ifneq ($(wildcard $(TOP_FINAL)/results/final.odb),)
+FLAT_TOP_NETLIST = $(TOP_FINAL)/results/final.v
+flat_top_spef = $(TOP_FINAL)/results/final_$(1).spef
 flat_top_source = the top's routed extraction with the kit's $(rc_$(1))-RC rule set
 else
 FLAT_TOP_NETLIST = $(FLAT)/itof_top.v
@@ -605,10 +608,13 @@ budget-table: $(call flat_inputs,ss_100C_1v60) scripts/budget_table.tcl $(LANE_S
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff
-signoff: lane top
+signoff: lane top eco1
 	signoff run signoff/fit_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	signoff run signoff/itof_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	signoff run signoff/itof_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check hold-cells
 	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table
+	$(MAKE) BUILD=$(BUILD) eco1-vectors eco1-bench eco1-bench-bad eco1-cone-bad equiv-eco1 equiv-eco1-bad
+	$(MAKE) BUILD=$(BUILD) -k eco1-checks
 include handoff.mk
 include eco1.mk

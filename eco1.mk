@@ -102,3 +102,39 @@ $(eval $(call final_report,eco1/itof_top,$(eco1_env)))
 .PHONY: eco1 eco1-stage
 eco1-stage: $(ECO1_TOP)/results/function_eco.odb
 eco1: $(ECO1_GDS) $(ECO1_TOP)/reports/final_corners.rpt
+
+# CHECKS
+# The patched bench's rounding test must pass on the patched RTL and fail on
+# the release's, where the distance is truncated.
+eco1_bench_run = SRAM_MODEL=$(SRAM_MODEL) SIM_RUN="$(call SIM_RTL,$(1)/files.f,itof_tb)" scripts/eco_bench.sh $(1) $(ECO1_SRC)
+.PHONY: eco1-bench eco1-bench-bad eco1-cone-bad equiv-eco1 equiv-eco1-bad eco1-checks eco1-signoff
+eco1-bench: $(SRAM_MODEL) $(ECO1_SRC)/patched
+	$(call eco1_bench_run,$(ECO1)/bench/rounding) +test=drain,restart,rounding +seed=11
+
+eco1-bench-bad: $(SRAM_MODEL) $(ECO1_SRC)/patched
+	! BENCH_RTL=rtl $(call eco1_bench_run,$(ECO1)/bench/release) +test=rounding +seed=11
+	grep -q 'results wrong' $(ECO1)/bench/release/sim.log
+
+# The cone search must fail where nothing changed.
+eco1-cone-bad: $(TOP)/results/synth.v scripts/eco_cone.py
+	! python3 scripts/eco_cone.py --liberty $(SLOW_LIB) --base $< --new $< --expect $(foreach register,$(ECO1_REGISTERS),'$(register)') \
+	    --out $(ECO1)/cone_bad.tcl --report $(ECO1)/cone_bad.rpt > /dev/null
+	grep -q 'FAIL: the changed registers are not the expected ones' $(ECO1)/cone_bad.rpt
+
+# The ECO's final netlist against the patched RTL, and against the release's
+# RTL, from which it must differ.
+eco1_equiv_env = $(top_equiv_env) $(eco1_dirs) EQUIV_NETLIST=$(ECO1_TOP)/results/final.v
+equiv-eco1: $(ECO1_TOP)/results/final.odb $(SRAM_LIB)
+	env $(eco1_equiv_env) RTL_FILES="$(ECO1_RTL)" EQUIV_DIR=$(ECO1)/equiv $(EQUIV_CHECK)
+
+equiv-eco1-bad: $(ECO1_TOP)/results/final.odb $(SRAM_LIB)
+	env $(eco1_equiv_env) RTL_FILES="$(TOP_RTL)" EQUIV_DIR=$(ECO1)/equiv_bad EQUIV_EXPECT=different $(EQUIV_CHECK)
+
+# The release's own checks after layout, on the ECO's top.
+eco1_checks = $(MAKE) BUILD=$(BUILD) TOP_FINAL=$(ECO1_TOP) CHECKS=$(ECO1)/checks FLAT=$(ECO1)/flat HANDOFF=$(ECO1)/handoff
+eco1-checks: eco1
+	$(eco1_checks) scan-shift reset-x hold-cells handoff-check
+	$(eco1_checks) -k flat-timing budget-table
+
+eco1-signoff: eco1
+	signoff run signoff/itof_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)

@@ -8,6 +8,8 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_LEVELS = fit_lane itof_top
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS =
+level_results_fit_lane = $(LANE)/results
+level_results_itof_top = $(TOP_FINAL)/results
 
 corner_lib_ss_100C_1v60 = $(SLOW_LIB)
 corner_lib_tt_025C_1v80 = $(TYPICAL_LIB)
@@ -22,12 +24,12 @@ $(1): $(2)
 HANDOFF_VIEWS += $(1)
 endef
 $(eval $(call handoff_copy,$(HANDOFF)/fit_lane/fit_lane.gds,$(LANE_GDS)))
-$(eval $(call handoff_copy,$(HANDOFF)/itof_top/itof_top.gds,$(TOP_GDS)))
+$(eval $(call handoff_copy,$(HANDOFF)/itof_top/itof_top.gds,$(TOP_FINAL)/results/final.gds))
 $(eval $(call handoff_copy,$(HANDOFF)/fit_lane/fit_lane.lef,$(LANE)/results/fit_lane.lef))
 $(foreach corner,$(CORNERS),\
     $(eval $(call handoff_copy,$(HANDOFF)/fit_lane/fit_lane_$(corner).lib,$(LANE)/results/fit_lane_$(corner).lib)))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(CORNERS),\
-    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(call spef,$(level),$(corner))))))
+    $(eval $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(level_results_$(level))/final_$(corner).spef))))
 
 # TOP VIEWS
 # As for the lane, each corner's view comes from a session of its own and from
@@ -41,12 +43,12 @@ $(HANDOFF_WORK)/itof_top_views.sdc: $(TOP_SDC)
 top_view_libs = $(corner_lib_$(1)) $(SRAM_LIB) $(LANE)/results/fit_lane_$(1).lib
 top_view_targets = $(HANDOFF)/itof_top/itof_top_$(1).lib $(if $(filter ss_100C_1v60,$(1)),$(HANDOFF)/itof_top/itof_top.lef)
 define top_view
-$(call top_view_targets,$(1)) &: flow/itof_top/views.tcl $(HANDOFF_WORK)/itof_top_views.sdc $(TOP)/results/final.odb \
-                                 $(call spef,itof_top,$(1)) $(call top_view_libs,$(1))
+$(call top_view_targets,$(1)) &: flow/itof_top/views.tcl $(HANDOFF_WORK)/itof_top_views.sdc $(TOP_FINAL)/results/final.odb \
+                                 $(TOP_FINAL)/results/final_$(1).spef $(call top_view_libs,$(1))
 	@mkdir -p $(HANDOFF)/itof_top $(HANDOFF_LOGS)
-	env -u SIGNOFF_MODE $(top_env) SDC_FILE=$(HANDOFF_WORK)/itof_top_views.sdc VIEW_CORNER=$(1) \
+	env -u SIGNOFF_MODE $(top_env) RESULTS_DIR=$(TOP_FINAL)/results SDC_FILE=$(HANDOFF_WORK)/itof_top_views.sdc VIEW_CORNER=$(1) \
 	    LIB_FILES=$(corner_lib_$(1)) ADDITIONAL_LIBS="$(SRAM_LIB) $(LANE)/results/fit_lane_$(1).lib" \
-	    VIEW_SPEF=$(call spef,itof_top,$(1)) VIEW_DIR=$(HANDOFF)/itof_top $(PNR) flow/itof_top/views.tcl \
+	    VIEW_SPEF=$(TOP_FINAL)/results/final_$(1).spef VIEW_DIR=$(HANDOFF)/itof_top $(PNR) flow/itof_top/views.tcl \
 	    > $(HANDOFF_LOGS)/views_itof_top_$(1).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/views_itof_top_$(1).log; exit 1)
 HANDOFF_VIEWS += $(call top_view_targets,$(1))
 endef
@@ -55,9 +57,9 @@ $(foreach corner,$(CORNERS),$(eval $(call top_view,$(corner))))
 # NETLISTS
 # Written from the final database, once with the supply pins and once without.
 define handoff_netlist
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: $(BUILD)/$(1)/results/final.odb scripts/handoff_netlist.tcl
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v &: $(level_results_$(1))/final.odb scripts/handoff_netlist.tcl
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
-	env RESULTS_DIR=$(BUILD)/$(1)/results DESIGN_NAME=$(1) NETLIST_DIR=$(HANDOFF)/$(1) \
+	env RESULTS_DIR=$(level_results_$(1)) DESIGN_NAME=$(1) NETLIST_DIR=$(HANDOFF)/$(1) \
 	    $(PNR) scripts/handoff_netlist.tcl > $(HANDOFF_LOGS)/netlist_$(1).log 2>&1 \
 	    || (tail -20 $(HANDOFF_LOGS)/netlist_$(1).log; exit 1)
 HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_pg.v
@@ -79,11 +81,11 @@ sdc_libs_fit_lane = $(corner_lib_$(1))
 sdc_libs_itof_top = $(call top_view_libs,$(1))
 
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: scripts/handoff_sdc.tcl $(sdc_source_$(1)_$(2)) $(BUILD)/$(1)/results/final.odb \
-                                    $(call spef,$(1),$(3)) $(call sdc_libs_$(1),$(3)) $(sdc_lefs_$(1))
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: scripts/handoff_sdc.tcl $(sdc_source_$(1)_$(2)) $(level_results_$(1))/final.odb \
+                                    $(level_results_$(1))/final_$(3).spef $(call sdc_libs_$(1),$(3)) $(sdc_lefs_$(1))
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	env SIGNOFF_MODE=$(2) SDC_FILE=$(sdc_source_$(1)_$(2)) SDC_LIBS="$(call sdc_libs_$(1),$(3))" \
-	    LAYOUT_LEFS="$(sdc_lefs_$(1))" LAYOUT_DEF=$(BUILD)/$(1)/results/final.def SDC_SPEF=$(call spef,$(1),$(3)) \
+	    LAYOUT_LEFS="$(sdc_lefs_$(1))" LAYOUT_DEF=$(level_results_$(1))/final.def SDC_SPEF=$(level_results_$(1))/final_$(3).spef \
 	    SDC_OUT=$$@ openroad -exit -no_splash scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 \
 	    || (tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log; exit 1)
 HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
@@ -93,9 +95,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # PIN MAP
 # Every pin of the block with its edge, layer and place, from the routed DEF.
-$(HANDOFF)/itof_top/itof_top_pins.txt: $(TOP)/results/final.odb scripts/pin_map.py
+$(HANDOFF)/itof_top/itof_top_pins.txt: $(TOP_FINAL)/results/final.odb scripts/pin_map.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_map.py $(TOP)/results/final.def $@ --expect 325
+	python3 scripts/pin_map.py $(TOP_FINAL)/results/final.def $@ --expect 325
 HANDOFF_VIEWS += $(HANDOFF)/itof_top/itof_top_pins.txt
 
 # MANIFEST

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--first-stage", default="route", help="the stage that routes first (an ECO's own stage)")
     args = parser.parse_args()
     reports = pathlib.Path(args.reports)
     pending = pathlib.Path(args.pending)
@@ -41,7 +42,8 @@ def main():
     # The route stage's reports must exist, and each eco that routes again
     # leaves reports of its own, which are held to the same rule: every round
     # of an eco counts (clock_eco, clock_eco2 and so on).
-    stages = ["route"] + sorted(path.name[:-len("_drc.rpt")] for path in reports.glob("*eco*_drc.rpt"))
+    ecos = sorted(path.name[:-len("_drc.rpt")] for path in reports.glob("*eco*_drc.rpt"))
+    stages = [args.first_stage] + [stage for stage in ecos if stage != args.first_stage]
     for stage in stages:
         drc = reports / f"{stage}_drc.rpt"
         if not drc.exists():

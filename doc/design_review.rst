@@ -508,3 +508,94 @@ case, what the design did about it and the run that shows it.
      - The plan counted the register block's ``pclk`` gates among the taps.
      - ``pclk`` and its tree are unchanged.
      - Run record 16.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (rounding the distance, in ECO 1) was worked through
+before it was built, with the requirements, the specification and the plan
+alone. Each case below held for the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The release's bench already has twelve runs, the most that sign-off
+       takes. ``+test=rounding`` as a thirteenth run fails the bench check,
+       and left out it never runs on the netlists.
+     - The test joins the last run, ``+test=drain,restart,rounding``.
+     - ECO sign-off bench and gatesim (record 20), ``make eco1-bench``
+   * - E2
+     - moderate
+     - The interface gave the distance as ``(phase * scale) >> 16``. For phase
+       1 and scale 0x8000 it gives 0 and the ECO gives 1, so a bench written
+       from the interface fails the ECO.
+     - The interface's result word gives the rounded form and the release
+       from which it holds.
+     - Interface, section on the result word
+   * - E3
+     - moderate
+     - Fillers are named by row and site, and the stage refills the layout.
+       If the frozen check counted them, every filler under a new cell would
+       be a removed start cell and about 200 new fillers would pass the 250
+       cells added.
+     - Tried on the first build: the frozen check does not count fillers
+       (76 added, 48 removed, none moved).
+     - ECO sign-off frozen and goals (record 20)
+   * - E4
+     - moderate
+     - Antenna repair and legalization after the placement could move a
+       neighbour of a new cell, which breaks "no start cell moved".
+     - Every repair of the stage runs inside the routed repair, which locks
+       each unchanged cell while it legalizes. No antenna repair was needed.
+     - Frozen placement, 0 cells moved (record 20)
+   * - E5
+     - moderate
+     - A new cell whose pins all meet other new cells has no placed pin to
+       take its place from (10 of the old cone's 48 cells).
+     - New cells are placed in rounds, each from the pins placed before it,
+       and the stage fails on any cell left unplaced.
+     - Stage log (record 20)
+   * - E6
+     - moderate
+     - Without a product whose rounding carries through every distance bit,
+       a cut carry passes. Phase 0xFFFF and scale 0x8000 give 0x7FFF8000,
+       which truncates to 0x7FFF and rounds to 0x8000.
+     - The test runs each odd phase at the scale that gives each low half,
+       phase 0xFFFF at scale 0x8000 among them, on both frequencies.
+     - ``+test=rounding``, 432 results
+   * - E7
+     - minor
+     - 5% of the release's 10,359 signal nets is 517, not 518.
+     - The goal is 517.
+     - ECO sign-off goals
+   * - E8
+     - minor
+     - Sign-off runs the new test only on the patched RTL, so nothing shows
+       that it fails on the release's.
+     - ``make eco1-bench-bad`` runs it on the release's RTL and must see it
+       fail (200 of 432 results wrong).
+     - CI, ``make signoff``
+   * - E9
+     - note
+     - The plan named corners but not modes, and the scan chain runs through
+       the changed registers.
+     - Sign-off times both modes, and the scan shift runs on the ECO's
+       netlist.
+     - ECO sign-off slack, ``make eco1-checks`` (record 20)
+
+The review also worked these cases and found them sound: the rounding
+identity (phase 0xFFFF and scale 0xFFFF give 0xFFFE either way, phase 1 and
+scale 0x8000 give 1 against 0), no overflow past bit 23, the low halves
+0x8000 and 0x7FFF catching a constant of 127 or 129, the cone's boundary
+(all 40 product registers, no cell shared with other logic, ``word[15:0]``,
+the output queue and the word gate outside it), the registers' names through
+synthesis and layout, the scan flops' functional D pin, and hold of the new
+paths at ff with no hold repair.

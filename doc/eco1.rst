@@ -23,22 +23,28 @@ The collector forms the product in two stages. The first registers
 ``product_high = phase * scale[15:8]`` and ``product_low = (phase *
 scale[7:0]) >> 8``. The second adds them, so ``product`` counts from bit 8 of
 the full product, and registers bits 23 to 8 of that sum as the distance in
-``word[31:16]``. Bit 7 of ``product`` is bit 15 of the full product, so the
-rounding constant is 128 added in the second stage::
+``word[31:16]``. Bit 7 of ``product`` is bit 15 of the full product, so the rounding half
+is 128 there. Let ``t`` be the sum of the low bytes, ``product_high[7:0] +
+product_low[7:0]`` (nine bits). Adding 128 to it carries ``t[8] + t[7]``
+into bit 8, so the patch writes the distance as::
 
-    wire [23:0] product = product_high + {8'd0, product_low} + 24'd128;
+    distance = product_high[23:8] + product_low[15:8] + t[8] + t[7];
 
 The low byte of the first partial product is still dropped, since 2^15 is a
-multiple of 2^8 and a carry out of that byte cannot depend on the constant.
-``product_high + product_low + 128`` stays below 2^24 (0xFEFF01 + 0xFEFF +
-0x80), so no bit is lost.
+multiple of 2^8. The largest distance is 0xFFFE, so no bit is lost.
+
+The plain form, ``product_high + product_low + 128``, was built first. Its
+synthesis gives a ripple of full adders whose path from ``product_low`` to
+``word[31]`` missed setup by 0.80 ns at the slow corner in the routed top,
+where the word registers' clock arrives 0.6 ns before the product
+registers'. The form above, with the cone repair below, meets it.
 
 Only the sixteen registers ``u_collect.word[31:16]`` get a new next state.
 Their clock gate (``u_word_gate``, enabled by ``product_valid``), their reset
 (none), their scan data and scan enable pins and the chain order are
 unchanged. The new cone starts at the ``product_high`` and ``product_low``
 registers' outputs and ends at the sixteen D pins. In release 1.4's routed
-top the old cone holds 48 cells.
+top the old cone holds 48 cells, and the new one 76.
 
 Patch and copy
 --------------
@@ -87,9 +93,11 @@ with its extraction at the slow and fast corners, and writes
    rounds. Holes under the least hole area are patched as in the base's eco
    stage. Filler and density fill follow, then the supply connection.
 6. Setup and hold of the new paths are reported at the slow and fast corners,
-   before and after routing. Timing is repaired only if a new path misses
-   setup by the flow's margin (0.15 ns) or slew or load limits on the new
-   nets, and only on those cells.
+   before placement, on the global route and on the routed extraction. The
+   new cells and their nets alone are then resized or buffered, to a setup
+   margin of 0.4 ns, with every other cell and net held: once on the global
+   route and once more on the stage's own extraction, each followed by an
+   incremental route.
 
 Nothing is placed, clocked or hold-repaired again. The hand-off views, the
 extraction at three corners and the GDS come from the stage's database with
@@ -108,8 +116,9 @@ top. It differs from the base's configuration in these entries:
 - ``[frozen]`` starts from the base's routed top and keeps ports, pins,
   pin_order, outline, clock_tree and placement. The old cone's removed cells
   are listed under ``except``, with the reason.
-- Its own goals: no start cell moved, at most 250 cells added, and at most 518
-  nets rerouted (5% of the base's 10,361 nets).
+- Its own goals: no start cell moved, at most 250 cells added, and at most 517
+  nets rerouted (5% of the base's 10,359 signal nets). Filler cells are not
+  counted by the frozen check.
 
 The lanes are the release's, and the top's levels check reads the lane's own
 sign-off run.

@@ -140,13 +140,17 @@ Result word
 =========  ==============================================================
 bits       content
 =========  ==============================================================
-[31:16]    distance, ``(phase * scale) >> 16`` with both unsigned 16-bit
+[31:16]    distance, ``(phase * scale + 0x8000) >> 16`` with both unsigned 16-bit
 [15:4]     amplitude in integer sample LSBs (lane amplitude bits [15:4])
 [3]        amplitude saturated (lane amplitude = 0xFFFF)
 [2]        first pixel of a frame
 [1]        first pixel of a row
 [0]        frequency select of the frame: 0 uses SCALE0, 1 uses SCALE1
 =========  ==============================================================
+
+The distance is rounded to nearest, half up, from release 1.5 on (ECO 1).
+Releases 1.0 to 1.4 truncate it, ``(phase * scale) >> 16``, so they read
+half an LSB short on average. The largest distance is 0xFFFE.
 
 ``phase`` is the lane's corrected phase (``res_phase``). Frame 0 of a run
 uses SCALE0, and the select toggles after every ``FRAME_LENGTH`` rows of

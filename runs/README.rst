@@ -81,6 +81,10 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 19   b9d4ab1  fit_lane  release       +0.144   0        +0.085   0         0      425,098      PASS
 19   b9d4ab1  itof_top  release       +0.348   0        +0.051   0         0      131,086      PASS
 19   b9d4ab1  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           flat
+20   \-       itof_top  ECO, route    -1.243   \-       +0.204   0         0      \-           3 operands
+20   \-       itof_top  ECO, route    -0.226   \-       +0.207   0         0      \-           extracted
+20   107b0ae  itof_top  ECO sign-off  +0.338   0        +0.051   0         0      131,280      record
+20   107b0ae  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           ECO 1
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns

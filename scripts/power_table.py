@@ -25,7 +25,8 @@ def figures(report):
 
 
 # The SRAMs have a typical view only, with an estimated power, so their share
-# of the macro group is shown apart.
+# of the macro group is shown apart. The timer's instance table holds only
+# what their Liberty gives; sign-off adds power.macro_mw to each after it.
 def sram_power(instances):
     total = 0.0
     count = 0
@@ -42,6 +43,8 @@ def main():
     parser.add_argument("--column", nargs=3, action="append", required=True,
                         metavar=("TITLE", "LANE_DIR", "TOP_DIR"),
                         help="a column: its title and the sign-off folders of the lane and the top")
+    parser.add_argument("--sram-mw", type=float, default=5.0,
+                        help="power.macro_mw of each SRAM in the top's sign-off configuration")
     arguments = parser.parse_args()
 
     rows = []
@@ -56,9 +59,14 @@ def main():
         srams = [sram_power(f"{column[2]}/power/instances.tsv") for column in arguments.column]
         if any(count != 8 for count, _ in srams):
             sys.exit("the top's power table does not list eight SRAMs")
-        rows.append([level, "of the macros, 8 SRAMs (estimate)"] + [f"{total:.1f}" for _, total in srams])
-        rows.append([level, "of the macros, 4 lanes"] +
-                    [f"{value['macro_power_mw'] - total:.1f}" for value, (_, total) in zip(values, srams)])
+        added = 8 * arguments.sram_mw
+        lanes = [4 * figures(f"{column[1]}/report.json")["power_mw"] for column in arguments.column]
+        for value, (_, total), lane in zip(values, srams, lanes):
+            if abs(total + added + lane - value["macro_power_mw"]) > 0.05:
+                sys.exit(f"the SRAMs ({total + added:.2f} mW) and four lanes ({lane:.2f} mW) do not add up "
+                         f"to the macros' {value['macro_power_mw']:.2f} mW")
+        rows.append([level, "of the macros, 8 SRAMs (estimate)"] + [f"{total + added:.1f}" for _, total in srams])
+        rows.append([level, "of the macros, 4 lanes"] + [f"{lane:.1f}" for lane in lanes])
 
     header = ["level", "group (mW)"] + [column[0] for column in arguments.column]
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]

@@ -51,14 +51,44 @@ Liberty, and power and IR drop on 5 mW a SRAM, which no model gives.
 ## Power by group
 
 Sign-off power at tt with the workload's activity (run record 18). At the top
-the four lanes count as macros; the SRAMs' share is an estimate.
+the four lanes count as macros, each with the 25.8 mW of the lane's own run,
+since the lane's timing view carries no power. Each SRAM counts 10.5 mW: 5.5
+mW from its Liberty's clock-pin energy and the 5.0 mW estimate that the
+top's sign-off configuration adds. Both SRAM figures are estimates. Until
+release 1.4 this table split the macros wrongly, with the SRAMs' added 40.0
+mW counted under the lanes (143.3 mW, 35.8 mW a lane), and the lane was
+never 10 mW higher in the block than alone (run record 20).
 
 | level | clock network | registers | combinational | macros | total |
 |---|---|---|---|---|---|
 | fit_lane | 10.4 mW | 7.1 mW | 8.3 mW | none | 25.8 mW |
-| itof_top | 7.9 mW | 5.0 mW | 2.1 mW | 187.7 mW (lanes 143.3, SRAMs 44.3) | 202.7 mW |
+| itof_top | 7.9 mW | 5.0 mW | 2.1 mW | 187.7 mW (lanes 103.3, SRAMs 84.3) | 202.7 mW |
 
 ## Status
+
+Release 1.5 is release 1.4's design (commit b9d4ab1) with ECO 1, which
+rounds the distance to nearest, half up (ECO 1 in `doc/`, run record 20).
+ECO 1 is a patch in `eco/eco1/` that `make` applies to a copy, and a layout
+stage on release 1.4's routed top, with its own sign-off configuration
+(`signoff/itof_top_eco1.toml`). Its figures come from its record run at
+the commit that adds run record 20:
+
+| target | limit | measured (ECO 1's top) |
+|---|---|---|
+| top sign-off, same limits, whole run | SIGNOFF PASS | PASS: setup +0.338, hold +0.051 ns, 202.7 mW (estimate) |
+| start cells moved (ECO target) | 0 | 0 |
+| cells added (ECO target) | at most 250 | 76 (48 removed) |
+| nets rerouted (ECO target) | at most 517 | 247 |
+| rounding test, release 1.4's RTL / patched RTL / ECO netlist | fails / passes / passes | 200 of 432 wrong / pass / pass (sign-off gatesim) |
+| equivalence, ECO netlist against the patched RTL | equivalent | equivalent (own check and sign-off) |
+| flat setup ss / hold ff, both modes | not negative | +0.144 / +0.051 ns |
+| clk insertion / skew, flat, ss | 6.0 / 0.6 ns | 5.081 / 0.307 ns |
+| top hold cells (the ECO adds none) | at most 150 | 12, as release 1.4 |
+
+Setup at sign-off is 10 ps under release 1.4's +0.348 ns. Release 1.5 has
+not yet been rebuilt from a clean clone by `make signoff` with the release
+bars, so it is recorded but not released, and CI has not yet run the ECO's
+steps.
 
 The current release is release 1.4, commit b9d4ab1. From a clean clone of
 it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
@@ -110,6 +140,13 @@ Closed:
 - The block's sign-off power within the 205 mW estimate target.
 
 Open (the first stands in `signoff/pending` as `lane_clock_power`):
+- Release 1.5 (release 1.4 with ECO 1) has passed sign-off on the build in
+  place (run record 20), but no clean clone has rebuilt it with
+  `make signoff` and the release bars yet, and CI has not yet run its steps.
+- Run record 20 has no picture of the top with the ECO's cells marked.
+- ECO 1's cone search compares next states on 8,192 biased random patterns,
+  not by proof. Equivalence of the final netlist with the patched RTL is the
+  proof.
 - The lane's sign-off power is 25.8 mW against the release 1.1 target of
   23.0 mW. Its gated tree still clocks its 344 gate copies and the plain
   registers' leaves every cycle. Five lane trees missed it; the lowest, at
@@ -164,6 +201,11 @@ OpenROAD, KLayout, Verilator and Python 3.
   `make reset-x`, `make flat-timing`, `make budget-table`, `make lane-probes`,
   `make hold-cells`, `make hold-cells-copies` and `make early`, each with a
   `-bad` variant where it applies.
+- `make eco1` builds ECO 1 from release 1.4's routed top into `build/eco1/`,
+  `make eco1-signoff` signs it off, and `make eco1-checks`, `make eco1-bench`,
+  `make eco1-bench-bad`, `make eco1-vectors`, `make eco1-cone-bad`,
+  `make equiv-eco1` and `make equiv-eco1-bad` run its own checks. `make
+  signoff` runs all of them after the release's levels.
 - `signoff run signoff/fit_lane.toml`, then `signoff run signoff/itof_top.toml`,
   run the whole sign-off (about 11 and 12 minutes).
 

@@ -87,9 +87,14 @@ which wanted the ECO's first row in ``runs/signoff.csv``. The record run
   figures: power_mw=202.73 setup_slack_ns=0.33774 hold_slack_ns=0.050854 synth_cells=4767 cell_area_um2=1.3128e+05
 
 Setup at sign-off is +0.338 ns against the release's +0.348 ns, 10 ps less,
-and hold +0.051 ns as before. The bench, gatesim on the patched netlist and
+and hold +0.051 ns as before. The worst path is now the new cone's
+(``product_low[0]`` to ``word[31]``), just ahead of the release's worst
+(``result_ready`` to ``credits[2]``, +0.348 ns, unchanged). The cone repair
+reached +0.345 ns in the flow's own timing and stopped there, since further
+sizes gained less than they cost. The bench, gatesim on the patched netlist and
 the ECO's final netlist, coverage and mutants ran on the patched RTL and
-bench.
+bench. Mutants caught 28 of 30 and 18 of 20 in control, and coverage reached
+99.1% of lines and 98.7% of branches, all as in release 1.4.
 
 Own checks
 ----------
@@ -100,8 +105,15 @@ Own checks
 - The ECO's final netlist is equivalent to the patched RTL, and not to the
   release's (``make equiv-eco1``, ``make equiv-eco1-bad``).
 - The cone search fails on an unchanged netlist (``make eco1-cone-bad``).
-- The release's checks after layout on the ECO's top (``make eco1-checks``):
-  see below.
+- The release's checks after layout on the ECO's top (``make eco1-checks``)
+  all passed: scan shift through the lane's 4 chains and the top's 20,
+  the four-state reset check of both levels, 12 hold cells in the top's
+  netlist (the release's 12, none added), the hand-off views written from the
+  ECO's database and their check, flat timing in both modes at ss, tt and ff
+  (setup +0.144 ns at ss, hold +0.051 ns at ff, ``clk`` insertion 5.081 ns
+  and skew 0.307 ns), and the budget table, every budget covering its flat
+  figure in all four lanes.
+- Static IR drop passed at sign-off on the ECO's GDS.
 
 What was not done
 -----------------
@@ -110,3 +122,17 @@ What was not done
   no way to mark cells in batch mode here.
 - Release 1.5 from a clean clone (``make signoff`` with ``--release``) was
   not run in this record.
+
+Power at the top against the lane's own figure
+----------------------------------------------
+
+The top's power table had counted the four lanes at 143.3 mW, 35.8 mW a
+lane, against the lane's own 25.8 mW. Sign-off gives each lane the power of
+its own run, and each SRAM what its Liberty gives (5.5 mW, its clock pins'
+energy) plus the configuration's 5.0 mW, which it adds after the timer's
+instance table. ``scripts/power_table.py`` took the SRAMs from that table
+alone, so their added 40.0 mW fell to the lanes. It now adds them, takes the
+lanes as four times the lane's own figure, and fails unless both add up to
+the macros' power. The block's 202.7 mW was right; its split is lanes 103.3
+and SRAMs 84.3 mW. Releases 1.0 to 1.3 carry the same error (lanes 126.1,
+not 166.1 mW).

@@ -84,6 +84,9 @@ the commit that adds run record 20:
 | flat setup ss / hold ff, both modes | not negative | +0.144 / +0.051 ns |
 | clk insertion / skew, flat, ss | 6.0 / 0.6 ns | 5.081 / 0.307 ns |
 | top hold cells (the ECO adds none) | at most 150 | 12, as release 1.4 |
+| mutants all / control, patched RTL | no lower than 1.4 (28 / 18) | 28 of 30 / 18 of 20 |
+| coverage lines / branches, patched RTL | no lower than 1.4 | 99.1% / 98.7%, as 1.4 |
+| static IR drop, hand-off views, scan shift, four-state reset, budget table | pass | pass (`make eco1-checks`, sign-off ir) |
 
 Setup at sign-off is 10 ps under release 1.4's +0.348 ns. Release 1.5 has
 not yet been rebuilt from a clean clone by `make signoff` with the release

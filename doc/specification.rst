@@ -405,6 +405,11 @@ stalls and ``result_ready`` reaches only the queue and the credit counter
 beside the south pins. The collector also keeps the counters behind
 PIXEL_COUNT and FRAME_COUNT.
 
+From release 1.5 the distance is rounded to nearest, half up, by ECO 1: the
+rounding half enters the second multiply stage as a second carry into bit 8
+of the sum (ECO 1, section The change in the RTL). ``rtl/`` keeps release
+1.4's truncating collector, and the change stands as a patch in ``eco/eco1/``.
+
 Register interface and enable
 -----------------------------
 
@@ -857,3 +862,6 @@ f0eafca     ``rtl/itof_dispatch.v``      ``+test=restart`` failed: a sample take
                                          run stopped let IDLE read 1 for one cycle (review
                                          case S4, run record 08)
 ==========  ===========================  ==================================================
+
+ECO 1 (run record 20) changes ``rtl/itof_collect.v`` by a patch in
+``eco/eco1/`` alone, on request: the distance is rounded instead of truncated.

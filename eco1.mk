@@ -138,3 +138,11 @@ eco1-checks: eco1
 
 eco1-signoff: eco1
 	signoff run signoff/itof_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+# PICTURE
+# The ECO's cells (red) and the start's removed cells (blue) among the others.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_TOP)/results/final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(TOP)/results/final.def --eco $(ECO1_TOP)/results/final.def --lef $(SC_LEF) \
+	    --new $(ECO1_TOP)/reports/function_eco_timing_cells.rpt --removed $(ECO1_TOP)/reports/function_eco_removed.rpt \
+	    --out $(ECO1_TOP)/reports/eco1_cells.png

@@ -115,11 +115,19 @@ Own checks
   figure in all four lanes.
 - Static IR drop passed at sign-off on the ECO's GDS.
 
+The picture (``runs/images/eco1_cells.png``, from ``make eco1-picture``)
+shows the ECO's 76 cells in red and the 48 removed in blue, among the
+collector's other cells, at the south edge of the die. The old cone sat in
+about 60 um beside the word registers; the new cells spread over about 250
+um, toward their start registers, because each is placed at the mean of its
+pins and legalized into the nearest free sites. That spread is why the
+routed cone needed the second repair. Placing the new cells into the old
+cone's sites first was not tried.
+
+.. image:: images/eco1_cells.png
+
 What was not done
 -----------------
-
-- A picture of the top with the ECO's cells marked: the picture script has
-  no way to mark cells in batch mode here.
 - Release 1.5 from a clean clone (``make signoff`` with ``--release``) was
   not run in this record.
 

@@ -146,7 +146,6 @@ Open (the first stands in `signoff/pending` as `lane_clock_power`):
 - Release 1.5 (release 1.4 with ECO 1) has passed sign-off on the build in
   place (run record 20), but no clean clone has rebuilt it with
   `make signoff` and the release bars yet, and CI has not yet run its steps.
-- Run record 20 has no picture of the top with the ECO's cells marked.
 - ECO 1's cone search compares next states on 8,192 biased random patterns,
   not by proof. Equivalence of the final netlist with the patched RTL is the
   proof.

@@ -238,3 +238,25 @@ spread from 0.170 to 0.144 ns, the block from 225.1 to 202.7 mW, and the
 top's hold cells from 32 to 12 (18 on release 1.2's lane). The lane's setup
 margin fell from +0.243 to +0.144 ns, on the template address into the
 gate copies, whose clocks come from the taps ahead of the registers.
+
+Release 1.5 is release 1.4 (b9d4ab1) with ECO 1, which rounds the distance
+to nearest (record 20). It is recorded, and not yet released: its record
+run gave SIGNOFF PASS for the ECO's top, but no clean clone has rebuilt it
+with ``make signoff`` and the release bars yet.
+
+=============================  ======================  ===============================
+figure                         1.4 (b9d4ab1)           1.5, recorded (ECO 1, 107b0ae)
+=============================  ======================  ===============================
+distance                       truncated               rounded to nearest, half up
+lane                           as built                1.4's, unchanged
+top                            as built                1.4's routed top, 48 cells out,
+                                                       76 in, none moved, 247 nets
+                                                       rerouted
+top setup / hold, sign-off     +0.348 / +0.051 ns      +0.338 / +0.051 ns (new cone)
+flat setup ss / hold ff        +0.144 / +0.051 ns      +0.144 / +0.051 ns
+flat insertion / skew, ss      5.081 / 0.307 ns        5.081 / 0.307 ns
+top hold cells (target 150)    12                      12
+top cell area                  131,086 um2             131,281 um2
+lane / top power               25.8 / 202.7 mW         25.8 / 202.7 mW
+top mutants all / control      28 of 30 / 18 of 20     28 of 30 / 18 of 20
+=============================  ======================  ===============================

@@ -129,7 +129,9 @@ cone's sites first was not tried.
 What was not done
 -----------------
 - Release 1.5 from a clean clone (``make signoff`` with ``--release``) was
-  not run in this record.
+  not run in this record. A clean clone's ``make ci`` at 784bc73
+  passed its 35 steps in 24 minutes, and its lane, top and ECO GDS are equal
+  byte for byte to those of this record's build.
 
 Power at the top against the lane's own figure
 ----------------------------------------------

@@ -90,8 +90,9 @@ the commit that adds run record 20:
 
 Setup at sign-off is 10 ps under release 1.4's +0.348 ns. Release 1.5 has
 not yet been rebuilt from a clean clone by `make signoff` with the release
-bars, so it is recorded but not released, and CI has not yet run the ECO's
-steps.
+bars, so it is recorded but not released. A clean clone's `make ci` built
+release 1.4's lane and top to GDS equal to its record run, and ECO 1's top
+equal to the one signed off here.
 
 The current release is release 1.4, commit b9d4ab1. From a clean clone of
 it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
@@ -145,7 +146,7 @@ Closed:
 Open (the first stands in `signoff/pending` as `lane_clock_power`):
 - Release 1.5 (release 1.4 with ECO 1) has passed sign-off on the build in
   place (run record 20), but no clean clone has rebuilt it with
-  `make signoff` and the release bars yet, and CI has not yet run its steps.
+  `make signoff` and the release bars yet.
 - ECO 1's cone search compares next states on 8,192 biased random patterns,
   not by proof. Equivalence of the final netlist with the patched RTL is the
   proof.
@@ -191,7 +192,9 @@ synthesis, layout, simulation and equivalence tools named in
 OpenROAD, KLayout, Verilator and Python 3.
 
 - `make ci` runs every check that a landing must pass (the test command); a
-  clean clone of b9d4ab1 passed its 26 steps in 29 minutes.
+  clean clone of 784bc73 passed its 35 steps, ECO 1's
+  included, in 24 minutes, and its lane, top and ECO GDS equal those of the
+  record build byte for byte.
 - `make signoff` rebuilds every level to its GDS, runs the sign-off of each
   level with the release bars, and the own checks (scan shift, four-state
   reset, equivalence, floorplan, lane probes, hand-off check, the top's hold

@@ -83,8 +83,12 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 19   b9d4ab1  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           flat
 20   \-       itof_top  ECO, route    -1.243   \-       +0.204   0         0      \-           3 operands
 20   \-       itof_top  ECO, route    -0.226   \-       +0.207   0         0      \-           extracted
-20   107b0ae  itof_top  ECO sign-off  +0.338   0        +0.051   0         0      131,280      record
+20   107b0ae  itof_top  ECO sign-off  +0.338   0        +0.051   0         0      131,281      record
 20   107b0ae  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           ECO 1
+21   612cbd3  fit_lane  release       +0.144   0        +0.085   0         0      425,098      PASS
+21   612cbd3  itof_top  release       +0.348   0        +0.051   0         0      131,086      PASS
+21   612cbd3  itof_top  ECO release   +0.338   0        +0.051   0         0      131,281      PASS
+21   612cbd3  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           ECO 1
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -140,6 +144,8 @@ Records:
 - 17_release_1_3.rst
 - 18_gated_lane_released.rst
 - 19_release_1_4.rst
+- 20_eco1.rst
+- 21_release_1_5.rst
 
 Releases
 --------
@@ -156,6 +162,7 @@ release  commit   run record
 1.2      5c9d6b0  14
 1.3      dfe7f56  16, 17
 1.4      b9d4ab1  18, 19
+1.5      612cbd3  20, 21
 =======  =======  ==========
 
 Release 1.0 is the design signed off in record 09. Both GDS files of its
@@ -239,13 +246,15 @@ top's hold cells from 32 to 12 (18 on release 1.2's lane). The lane's setup
 margin fell from +0.243 to +0.144 ns, on the template address into the
 gate copies, whose clocks come from the taps ahead of the registers.
 
-Release 1.5 is release 1.4 (b9d4ab1) with ECO 1, which rounds the distance
-to nearest (record 20). It is recorded, and not yet released: its record
-run gave SIGNOFF PASS for the ECO's top, but no clean clone has rebuilt it
-with ``make signoff`` and the release bars yet.
+Release 1.5 (commit 612cbd3) is release 1.4's base (b9d4ab1) with ECO 1,
+which rounds the distance to nearest (record 20). A clean clone's ``make
+signoff`` rebuilt the lane, the base top and the ECO's top, all three
+SIGNOFF PASS with the release bars, and every own check of the base and of
+the ECO passed (record 21). The lane's and the base top's GDS are release
+1.4's byte for byte, and the ECO's top's is record 20's.
 
 =============================  ======================  ===============================
-figure                         1.4 (b9d4ab1)           1.5, recorded (ECO 1, 107b0ae)
+figure                         1.4 (b9d4ab1)           1.5 (612cbd3, ECO 1)
 =============================  ======================  ===============================
 distance                       truncated               rounded to nearest, half up
 lane                           as built                1.4's, unchanged

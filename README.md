@@ -18,8 +18,9 @@ of both levels in `runs/images/fit_lane_clock_tree.png` and
 ## Targets and results
 
 Every figure comes from run record 18's record run of release 1.4's design
-at commit 4fa9b4b, which the release run of release 1.4 (commit b9d4ab1, run
-record 19) repeated, unless its row names another record. Estimates are
+at commit 4fa9b4b, which the release runs of release 1.4 (commit b9d4ab1, run
+record 19) and release 1.5 (commit 612cbd3, run record 21) repeated, unless
+its row names another record. Estimates are
 marked: every figure on an SRAM path rests on the SRAMs' typical-only
 Liberty, and power and IR drop on 5 mW a SRAM, which no model gives.
 
@@ -66,12 +67,13 @@ never 10 mW higher in the block than alone (run record 20).
 
 ## Status
 
-Release 1.5 is release 1.4's design (commit b9d4ab1) with ECO 1, which
-rounds the distance to nearest, half up (ECO 1 in `doc/`, run record 20).
-ECO 1 is a patch in `eco/eco1/` that `make` applies to a copy, and a layout
-stage on release 1.4's routed top, with its own sign-off configuration
-(`signoff/itof_top_eco1.toml`). Its figures come from its record run at
-the commit that adds run record 20:
+The current release is release 1.5, commit 612cbd3: release 1.4's design
+(commit b9d4ab1) with ECO 1, which rounds the distance to nearest, half up
+(ECO 1 in `doc/`, run record 20). ECO 1 is a patch in `eco/eco1/` that
+`make` applies to a copy, and a layout stage on release 1.4's routed top,
+with its own sign-off configuration (`signoff/itof_top_eco1.toml`). Its
+figures come from its record run at commit 107b0ae (run record 20), which
+the release run of release 1.5 repeated (run record 21):
 
 | target | limit | measured (ECO 1's top) |
 |---|---|---|
@@ -88,17 +90,22 @@ the commit that adds run record 20:
 | coverage lines / branches, patched RTL | no lower than 1.4 | 99.1% / 98.7%, as 1.4 |
 | static IR drop, hand-off views, scan shift, four-state reset, budget table | pass | pass (`make eco1-checks`, sign-off ir) |
 
-Setup at sign-off is 10 ps under release 1.4's +0.348 ns. Release 1.5 has
-not yet been rebuilt from a clean clone by `make signoff` with the release
-bars, so it is recorded but not released. A clean clone's `make ci` built
-release 1.4's lane and top to GDS equal to its record run, and ECO 1's top
-equal to the one signed off here.
+Setup at sign-off is 10 ps under release 1.4's +0.348 ns, on the new cone
+(run record 20 gives the cause). From a clean clone of 612cbd3, `make
+signoff` rebuilt the lane, release 1.4's top and ECO 1's top and gave
+SIGNOFF PASS at all three with the release bars, and every own check of the
+base and of the ECO passed, in 97 minutes (run record 21). The lane's and
+the base top's GDS equal release 1.4's byte for byte, and ECO 1's top's
+equals its record run's. The record runs of run records 18 and 20 wrote the
+figures of `runs/signoff.csv`. Against release 1.4, release 1.5 rounds the
+distance, and its top has the collector's old cone of 48 cells replaced by
+76 new ones. The lane and the rest of the top are unchanged, and so is every
+figure but the top's setup (+0.338 against +0.348 ns), its cell area
+(131,281 against 131,086 um2) and its synthesized cells (4,767 against
+4,735).
 
-The current release is release 1.4, commit b9d4ab1. From a clean clone of
-it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both with the
-release bars, and every own check passed (run record 19); the record run of
-run record 18 wrote the figures of `runs/signoff.csv`. Both levels are
-signed off in both modes at ss, tt and ff, each corner on its own extraction
+Release 1.4 (commit b9d4ab1, run record 19) is release 1.5's base. Both
+levels are signed off in both modes at ss, tt and ff, each corner on its own extraction
 (maximum RC at ss, minimum at ff). Flat timing across both levels is clean in
 both modes at the three corners, and every lane port budget covers its flat
 arrival in all four instances.
@@ -110,7 +117,7 @@ lane's `rst_n` lies more than about 1.3 mm from it (run record 18). Layout
 now holds `rst_n`'s paths into the lanes to the shift-mode bound less the
 lanes' own clock insertion, leaves the static `test_mode` untimed, and
 repairs setup in the hold eco to 0.15 ns. The block's power fell from 225.1
-to 202.7 mW, and the top's hold cells from 32 to 12. Releases 1.0 to 1.4
+to 202.7 mW, and the top's hold cells from 32 to 12. Releases 1.0 to 1.5
 are compared in Runs, section Releases (in `runs/`).
 
 ## What is closed and what is open
@@ -142,11 +149,16 @@ Closed:
   cells on the released lane and 18 on release 1.2's, against 150 (run
   record 18). `make hold-cells` and `make hold-cells-copies` count them.
 - The block's sign-off power within the 205 mW estimate target.
+- ECO 1 (release 1.5): the patch, its layout stage on release 1.4's routed
+  top, its sign-off (SIGNOFF PASS with the release bars, no start cell moved,
+  76 cells added, 247 nets rerouted), the rounding test, its equivalence and
+  the release's checks on its top, rebuilt from a clean clone (run records
+  20 and 21).
 
-Open (the first stands in `signoff/pending` as `lane_clock_power`):
-- Release 1.5 (release 1.4 with ECO 1) has passed sign-off on the build in
-  place (run record 20), but no clean clone has rebuilt it with
-  `make signoff` and the release bars yet.
+Open (the lane's power stands in `signoff/pending` as `lane_clock_power`):
+- ECO 1's new cells spread over about 250 um from the collector's word
+  registers toward their start registers (run record 20). Placing them into
+  the old cone's sites first was not tried.
 - ECO 1's cone search compares next states on 8,192 biased random patterns,
   not by proof. Equivalence of the final netlist with the patched RTL is the
   proof.
@@ -196,7 +208,8 @@ OpenROAD, KLayout, Verilator and Python 3.
   included, in 24 minutes, and its lane, top and ECO GDS equal those of the
   record build byte for byte.
 - `make signoff` rebuilds every level to its GDS, runs the sign-off of each
-  level with the release bars, and the own checks (scan shift, four-state
+  level with the release bars (97 minutes from a clean clone of 612cbd3 at
+  eight threads, run record 21), and the own checks (scan shift, four-state
   reset, equivalence, floorplan, lane probes, hand-off check, the top's hold
   cells, flat timing and the budget table).
 - `make lane` and `make top` build each level to its GDS in `build/`.

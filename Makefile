@@ -23,7 +23,7 @@ export FLOW_DIR = $(CURDIR)/flow
 LANE = $(BUILD)/fit_lane
 TOP = $(BUILD)/itof_top
 # The checks after layout read the top's final results from here, so that the
-# same checks serve an ECO's top (eco1.mk).
+# same checks can serve an ECO's top.
 TOP_FINAL ?= $(TOP)
 LANE_RTL ?= $(wildcard rtl/fit_*.v) rtl/itof_clock_gate.v
 TOP_RTL ?= $(filter-out rtl/fit_lane.v,$(wildcard rtl/itof_*.v)) rtl/fit_lane.v
@@ -608,13 +608,9 @@ budget-table: $(call flat_inputs,ss_100C_1v60) scripts/budget_table.tcl $(LANE_S
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff
-signoff: lane top eco1
+signoff: lane top
 	signoff run signoff/fit_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	signoff run signoff/itof_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	signoff run signoff/itof_top_eco1.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check hold-cells
 	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table
-	$(MAKE) BUILD=$(BUILD) eco1-vectors eco1-bench eco1-bench-bad eco1-cone-bad equiv-eco1 equiv-eco1-bad
-	$(MAKE) BUILD=$(BUILD) -k eco1-checks
 include handoff.mk
-include eco1.mk

@@ -76,7 +76,7 @@
       "+test=reset_sweep +seed=8",
       "+test=template2,harmonic +seed=9",
       "+test=burst,commit_one +seed=10",
-      "+test=drain,restart +seed=11"
+      "+test=drain,restart,rounding +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,12 @@
 ECO 1: distance rounded to nearest
 ==================================
 
+This note describes ECO 1 as it was made for release 1.5 (commit 612cbd3),
+on release 1.4's routed top. From revision B the change stands in the
+sources, and the ECO's patches, make include and sign-off configuration are
+gone from the main branch. The make targets named below exist only at
+release 1.5's commit, which rebuilds the ECO as released.
+
 Release 1.4 truncates the distance, ``distance = (phase * scale) >> 16``, so
 every distance reads half an LSB short on average. ECO 1 rounds to nearest,
 half up::

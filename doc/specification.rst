@@ -405,10 +405,10 @@ stalls and ``result_ready`` reaches only the queue and the credit counter
 beside the south pins. The collector also keeps the counters behind
 PIXEL_COUNT and FRAME_COUNT.
 
-From release 1.5 the distance is rounded to nearest, half up, by ECO 1: the
-rounding half enters the second multiply stage as a second carry into bit 8
-of the sum (ECO 1, section The change in the RTL). ``rtl/`` keeps release
-1.4's truncating collector, and the change stands as a patch in ``eco/eco1/``.
+The distance is rounded to nearest, half up, as ECO 1 made it in release
+1.5: the rounding half enters the second multiply stage as a second carry
+into bit 8 of the sum (ECO 1, section The change in the RTL). From revision B
+the change stands in ``rtl/`` itself.
 
 Register interface and enable
 -----------------------------
@@ -861,7 +861,10 @@ commit      file                         reason
 f0eafca     ``rtl/itof_dispatch.v``      ``+test=restart`` failed: a sample taken as the
                                          run stopped let IDLE read 1 for one cycle (review
                                          case S4, run record 08)
+REV_B       ``rtl/itof_collect.v``       ECO 1 (run record 20), taken into the sources for
+                                         revision B: the distance is rounded to nearest
+                                         instead of truncated, on request
 ==========  ===========================  ==================================================
 
-ECO 1 (run record 20) changes ``rtl/itof_collect.v`` by a patch in
-``eco/eco1/`` alone, on request: the distance is rounded instead of truncated.
+The row marked REV_B is the commit that opens revision B (run record 22).
+Release 1.5 carried the same change as a patch on release 1.4's routed top.

@@ -55,7 +55,7 @@ signoff_step top-function signoff/itof_top.toml --only lock,design,bench,coverag
 
 # MODEL
 step model-fit-error python3 model/fit_error.py
-step model-vectors sh -c 'python3 model/cases.py && python3 model/cases_second.py && python3 model/cases_commit.py && python3 model/cases_harmonic.py && git diff --exit-code --stat -- tests/cases'
+step model-vectors sh -c 'python3 model/cases.py && python3 model/cases_second.py && python3 model/cases_commit.py && python3 model/cases_harmonic.py && python3 model/cases_rounding.py && git diff --exit-code --stat -- tests/cases'
 
 # FLOW AT FULL SIZE
 # Both levels go to their GDS, with no router violation and no negative slack.
@@ -85,19 +85,6 @@ step scan-shift make BUILD="$build" scan-shift
 step scan-shift-bad make BUILD="$build" scan-shift-bad
 step reset-x make BUILD="$build" reset-x
 step reset-x-bad make BUILD="$build" reset-x-bad
-
-# ECO 1
-# The patched copy, its bench and the ECO's stage on the release's routed top,
-# and its final netlist against the patched RTL.
-step eco1-flow make BUILD="$build" eco1
-signoff_step eco1-function signoff/itof_top_eco1.toml --only lock,design,bench --out "$build/ci/eco1-function"
-step eco1-vectors make BUILD="$build" eco1-vectors
-step eco1-bench make BUILD="$build" eco1-bench
-step eco1-bench-bad make BUILD="$build" eco1-bench-bad
-step eco1-cone-bad make BUILD="$build" eco1-cone-bad
-step routed-eco1 python3 scripts/check_routed.py --level itof_top_eco1 --first-stage function_eco --reports "$build/eco1/itof_top/reports"
-step equiv-eco1 make BUILD="$build" equiv-eco1
-step equiv-eco1-bad make BUILD="$build" equiv-eco1-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

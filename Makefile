@@ -35,7 +35,8 @@ LANE_VIEWS = $(LANE)/results/fit_lane.lef $(LANE)/results/fit_lane_ss_100C_1v60.
 # The eco procedures are an input of the eco stages alone, so that a change to
 # them reruns no stage before the ecos.
 ECO_TCL = flow/common/eco.tcl
-COMMON_TCL = $(filter-out $(ECO_TCL),$(wildcard flow/common/*.tcl))
+SPARE_FILES = flow/common/spares.tcl flow/common/spare_plan.json
+COMMON_TCL = $(filter-out $(ECO_TCL) flow/common/spares.tcl,$(wildcard flow/common/*.tcl))
 
 # The lane's clock tree: gated (gates at the root of their groups under a tree
 # of inverters, balanced again in three rounds on its routed extraction), the
@@ -146,7 +147,7 @@ lane_input_scan = $(LANE)/results/floorplan.odb
 lane_input_pdn = $(LANE)/results/scan.odb
 lane_input_global_place = $(LANE)/results/pdn.odb
 lane_input_stitch = $(LANE)/results/global_place.odb
-lane_input_place = $(LANE)/results/stitch.odb
+lane_input_place = $(LANE)/results/stitch.odb $(SPARE_FILES)
 lane_input_cts = $(LANE)/results/place.odb flow/fit_lane/tree_$(LANE_TREE).tcl
 lane_input_route = $(LANE)/results/cts.odb $(LANE_FILL)
 lane_input_clock_eco = $(LANE)/results/route.odb $(LANE)/results/route_ss_100C_1v60.spef \
@@ -265,7 +266,7 @@ top_input_scan = $(TOP)/results/floorplan.odb
 top_input_pdn = $(TOP)/results/scan.odb
 top_input_global_place = $(TOP)/results/pdn.odb
 top_input_stitch = $(TOP)/results/global_place.odb
-top_input_place = $(TOP)/results/stitch.odb
+top_input_place = $(TOP)/results/stitch.odb $(SPARE_FILES)
 top_input_cts = $(TOP)/results/place.odb
 top_input_route = $(TOP)/results/cts.odb
 eco_spefs = $(TOP)/results/$(1)_ss_100C_1v60.spef $(TOP)/results/$(1)_ff_n40C_1v95.spef
@@ -354,6 +355,26 @@ check-floorplan: $(LANE)/results/place.odb $(TOP)/results/place.odb
 
 check-floorplan-bad: $(TOP)/results/place.odb
 	python3 scripts/check_floorplan_damage.py --def $(TOP)/results/place.def -- --level itof_top $(TOP_LEFS)
+
+# SPARES
+# Each routed level must hold every planned group whole, tied and unloaded,
+# where the place stage left it, within the plan's distance of every cell.
+SPARE_PLAN = flow/common/spare_plan.json
+spare_args = --plan $(SPARE_PLAN) --level $(1) --record $(BUILD)/$(1)/results/spares.txt --def $(BUILD)/$(1)/results/final.def
+.PHONY: spares-check spares-check-bad spares-picture
+spares-check: $(LANE)/results/final.odb $(TOP_FINAL)/results/final.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_spares.py $(call spare_args,fit_lane) --lef $(SC_LEF) --report $(CHECKS)/spares_fit_lane.rpt
+	python3 scripts/check_spares.py $(call spare_args,itof_top) --lef $(SC_LEF) --report $(CHECKS)/spares_itof_top.rpt
+
+spares-check-bad: $(LANE)/results/final.odb $(TOP_FINAL)/results/final.odb
+	scripts/check_spares_bad.sh $(SPARE_PLAN) fit_lane $(LANE)/results/spares.txt $(LANE)/results/final.def $(CHECKS)/spares_bad_fit_lane $(SC_LEF)
+	scripts/check_spares_bad.sh $(SPARE_PLAN) itof_top $(TOP_FINAL)/results/spares.txt $(TOP_FINAL)/results/final.def $(CHECKS)/spares_bad_itof_top $(SC_LEF)
+
+spares-picture: $(LANE)/results/final.odb $(TOP_FINAL)/results/final.odb
+	python3 scripts/spare_picture.py $(call spare_args,fit_lane) --lef $(SC_LEF) --out $(LANE)/reports/fit_lane_spares.png
+	python3 scripts/spare_picture.py $(call spare_args,itof_top) --lef $(SC_LEF) --lef $(SRAM_LEF) --lef $(LANE)/results/fit_lane.lef \
+	    --out $(TOP_FINAL)/reports/itof_top_spares.png
 
 early: $(LANE)/results/place.odb $(TOP)/results/place.odb
 	signoff run signoff/fit_lane.toml --early $(LANE)/results/place.def
@@ -611,6 +632,6 @@ SIGNOFF_JOBS ?= 10
 signoff: lane top
 	signoff run signoff/fit_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	signoff run signoff/itof_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check hold-cells
+	$(MAKE) BUILD=$(BUILD) scan-shift reset-x equiv check-floorplan lane-probes handoff-check hold-cells spares-check spares-check-bad
 	$(MAKE) BUILD=$(BUILD) -k flat-timing budget-table
 include handoff.mk

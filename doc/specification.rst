@@ -738,7 +738,8 @@ Scan
 ----
 
 Every flop is a scan flop and every chain holds flops of one clock domain, so
-no lockup latch is needed. The top has 20 chains. Chain 0 holds the ``pclk``
+no lockup latch is needed. The spare flops (section Spare cells) are in no
+chain. The top has 20 chains. Chain 0 holds the ``pclk``
 domain, chains 1 to 3 the top's ``clk`` domain, and chains 4 to 19 pass
 through the lanes, four to a lane. The chains are stitched by location after a
 first placement, and no chain ends on the first stage of a synchronizer.
@@ -747,6 +748,128 @@ first placement, and no chain ends on the first stage of a synchronizer.
 the values shifted through the synchronizer flops never reset a domain. That
 is its only role. The SRAMs are not in the chains, and ``itof_sram`` holds
 both chip selects high while ``scan_en`` is high.
+
+Spare cells
+-----------
+
+From revision B both levels carry spare cells, so that a later fix of a few
+gates, with a flop if need be, can be made in metal alone while every cell
+keeps its place. The groups of ``fit_lane`` serve all four lanes. The plan is
+``flow/common/spare_plan.json``, which the layout flow and the spare check
+both read.
+
+Group
+~~~~~
+
+Every group is the same mix:
+
+============  ===============================  =====  ==========  ==========
+kind          cell                             count  width (um)  area (um2)
+============  ===============================  =====  ==========  ==========
+inverter      ``sky130_fd_sc_hd__inv_2``       2      2.76        7.51
+NAND          ``sky130_fd_sc_hd__nand2_2``     1      2.30        6.26
+NOR           ``sky130_fd_sc_hd__nor2_2``      1      2.30        6.26
+AND-OR        ``sky130_fd_sc_hd__a21oi_2``     1      3.22        8.76
+OR-AND        ``sky130_fd_sc_hd__o21ai_2``     1      3.22        8.76
+XOR           ``sky130_fd_sc_hd__xor2_2``      1      5.98        16.27
+mux           ``sky130_fd_sc_hd__mux2_2``      1      4.14        11.26
+buffer        ``sky130_fd_sc_hd__buf_8``       1      5.52        15.01
+scan flop     ``sky130_fd_sc_hd__sdfrtp_1``    2      23.00       62.56
+tie           ``sky130_fd_sc_hd__conb_1``      1      1.38        3.75
+total                                          12     53.82       146.39
+============  ===============================  =====  ==========  ==========
+
+The gates are the x2 sizes, so that a spare can drive a few hundred um of
+wire. The buffer drives an ECO net that has to cross a band. The flops have
+the asynchronous reset of every flop in the design, and the scan pins.
+
+Every input of a group, the flops' ``CLK``, ``D``, ``SCD``, ``SCE`` and
+``RESET_B`` included, is tied to the ``LO`` pin of the group's tie cell by one
+net (``spare_gNN_lo``). Outputs are left open. No spare switches, the flops
+are held in reset with ``Q`` low, and the four-state reset check sees no
+unknown from them. The cells and the tie net are dont_touch from insertion
+on, so no repair sizes, buffers or removes them. The group's leakage at tt is
+0.066 nW from the Liberty averages, about 4 nW for a lane and 2 nW for the top.
+
+The spare flops are off the clock tree, with ``CLK`` tied low. As leaves they
+would add two loads a group to trees that are balanced to a few tens of ps,
+and clock them every cycle, while the lane's power is already over its target
+(``signoff/pending``). An ECO that uses a flop connects ``CLK`` to the nearest
+leaf net of its domain (``clk`` in a lane, ``clk`` or ``pclk`` at the top) and
+``RESET_B`` to that domain's reset net, and lists the flop as a clock-tree
+change of its ``[frozen]`` table. The spare flops join no scan chain, because
+the chains are stitched before the spares exist and a chained spare would have
+a loaded output. An ECO puts a flop that it uses into a chain of its domain,
+between two neighbours, or lists its loss of scan coverage.
+
+Distance
+~~~~~~~~
+
+An ECO net runs from the changed logic to a spare and back, so a spare at a
+distance d adds two legs of d on met2 to met4. One leg is driven by a cell of
+the design, one by the spare. We take the slow corner:
+
+* The wire carries 0.136, 0.215 and 0.148 fF/um on met2, met3 and met4, about
+  0.166 fF/um on average. Its resistance adds under 20 ps at 500 um on met3
+  and met4, so the load term rules.
+* A one-stage x1 cell of the design (``nand2_1``, falling) takes 11.7 ps/fF.
+  The slowest spare gate (``a21oi_2``, rising) takes 13.7 ps/fF, the spare
+  buffer 1.7 ps/fF.
+* The budget is the setup slack that 99% of a level's endpoints keep at ss in
+  release 1.5's routed database: 0.51 ns for the lane's 24,150 endpoints and
+  1.32 ns for the top's 9,995 (``sta`` on each level's final netlist and
+  parasitics).
+
+In a lane both legs are driven by single gates, at (11.7 + 13.7) x 0.166 =
+4.2 ps per um of d, so a budget of 0.5 ns allows d = 119 um. The lane's
+distance is 120 um. At the top the far leg is driven by the spare buffer
+behind the fix's gate, which costs about 0.35 ns on its own and (11.7 + 1.7) x
+0.166 = 2.2 ps per um, so 1.3 ns allows d = 430 um. The top's distance is
+420 um.
+
+Placement
+~~~~~~~~~
+
+The groups are inserted in the place stage, after global placement and the
+stage's own buffers and tie cells, and locked once the stage has legalized
+them. The flow then writes ``spares.txt``, the record that the routed check
+compares with the final DEF. A group stands in four rows, at most 17.5 um
+wide, so that it fits between the halos of two lanes.
+
+* Lane: groups stand on a checkerboard lattice of 85 um pitch. Any point is at
+  most one pitch from a lattice point in Manhattan distance, and a group's
+  cells lie within about 15 um of its centre, so every cell has each kind
+  within about 100 um, against the 120 um allowed. The lane's 795.8 um core
+  takes 60 groups.
+* Top: the logic lies in bands and channels round the SRAMs and lanes. A
+  greedy cover picks points of a 50 um grid until every cell, and every free
+  grid point, has a group within 355 um. A cell that a later repair places
+  anywhere outside the macros is then within one pitch of a covered point,
+  so within 355 + 50 + 15 = 420 um of each kind. Points inside an SRAM's or a
+  lane's keep-out (4 um halo) or a fence are never used, and neither are
+  points within 60 um of a channel's soft blockage, whose mouths the wires
+  into the collector band must pass. Each gap of the lanes' row, the three
+  channels and both ends, gets one group at its middle instead.
+
+==========  =======  ======  ===========  ===============  ===============
+level       groups   cells   area (um2)   share of cells   worst distance
+==========  =======  ======  ===========  ===============  ===============
+fit_lane    60       720     8,783        1.9% of 37,692   96 um (120)
+itof_top    43       516     6,295        5.4% of 9,482    396 um (420)
+==========  =======  ======  ===========  ===============  ===============
+
+The lane lies within the 1 to 2% of cells asked for. The top does not: its
+9,482 cells are spread over a 3.3 x 2.1 mm die round twelve macros, from the
+port buffers on three edges to the repeaters in the channels, and repair
+adds cells where none stood at placement. Covering the whole free area at
+420 um takes 43 groups. A cover of the placed cells alone took 33 groups,
+and left two repair cells 440 and 460 um from the nearest group after
+routing (run record 22).
+
+An ECO on these groups clears dont_touch on the cells and nets that it
+reconnects, moves the used inputs off the tie net and routes in metal. The
+lane's outline and its 60% starting utilization do not change, since the
+spares are placed after the utilization is set, as the taps are.
 
 Known limits
 ------------

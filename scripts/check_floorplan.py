@@ -455,7 +455,9 @@ def check_scan(design, report, level):
     for net, connections in design.nets.items():
         for inst, pin in connections:
             pins_of.setdefault(inst, {})[pin] = net
-    flops = {name for name, component in design.components.items() if FLOP.search(component["master"])}
+    # Spare flops are tied off and in no chain by plan.
+    flops = {name for name, component in design.components.items()
+             if FLOP.search(component["master"]) and not name.startswith("spare_")}
     plain = sorted(name for name in flops if not FLOP.search(design.components[name]["master"]).group(1))
     report.result("scan flops", bool(flops) and not plain,
                   f"{len(flops)} flops, all scan" if not plain else f"{len(plain)} of {len(flops)} not scan, such as {plain[0]}")

@@ -72,6 +72,8 @@ step routed-top python3 scripts/check_routed.py --level itof_top --reports "$bui
 step hold-cells make BUILD="$build" hold-cells
 step hold-cells-bad make BUILD="$build" hold-cells-bad
 step hold-cells-copies make BUILD="$build" hold-cells-copies
+step spares-check make BUILD="$build" spares-check
+step spares-check-bad make BUILD="$build" spares-check-bad
 
 # HAND-OFF VIEWS
 step handoff-check make BUILD="$build" handoff-check

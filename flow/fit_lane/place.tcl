@@ -18,12 +18,17 @@ global_placement -timing_driven -incremental -density 0.65
 estimate_parasitics -placement
 repair_design
 
+# SPARES
+source $::env(FLOW_DIR)/common/spares.tcl
+insert_spares 0.0
+
 # TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+lock_spares
 
 # PLACED TIMING
 estimate_parasitics -placement

@@ -26,6 +26,12 @@ foreach port {HI LO} {
 # REPAIR
 estimate_parasitics -placement
 repair_design
+
+# SPARES
+# Inserted after the buffers and tie cells are rebuilt, since neither step
+# would leave a spare's buffer or tie cell in place.
+source $::env(FLOW_DIR)/common/spares.tcl
+insert_spares 4.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 improve_placement
@@ -41,6 +47,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+lock_spares
 
 # PLACED TIMING
 estimate_parasitics -placement

@@ -599,3 +599,140 @@ scale 0x8000 give 1 against 0), no overflow past bit 23, the low halves
 the output queue and the word gate outside it), the registers' names through
 synthesis and layout, the scan flops' functional D pin, and hold of the new
 paths at ff with no hold repair.
+
+Spare cell review
+-----------------
+
+The spare plan of revision B (specification, section Spare cells) was worked
+through with the requirements, the specification, the plan and its first
+code, on a build with groups in two rows and the top's channels left out.
+Each case below held for the plan as it then stood. The fixes stand in the
+plan that run record 22 built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SP1
+     - moderate
+     - A spare flop in ``clk`` inside a lane: 887 of 994 leaves are gated,
+       the nearest ungated leaf is a median 44 um and up to 284 um from a
+       group, and 284 um of branch moves its leaf by about 0.1 ns. The
+       specification also said that every design flop has a reset, where
+       most are ``sdfxtp``.
+     - The procedure names an ungated leaf within about 50 um, or the gated
+       leaf whose enable the fix wants, timed at ss and ff. A flop without
+       reset takes ``RESET_B`` from ``HI``. The sentence is corrected.
+     - Not covered until the first ECO (its sign-off and flat timing)
+   * - SP2
+     - moderate
+     - Spare flops in ``clk`` and ``pclk`` at the top: groups reach the
+       ``pclk`` flops, but the top's hold at ff is +0.051 ns and a 100 um
+       branch moves its sinks by about 20 ps there.
+     - The group gains a delay cell for hold. A ``pclk`` flop fed from
+       ``clk`` logic is listed as a crossing by its spare name.
+     - Not covered until the first ECO (frozen, crossings, hold at ff)
+   * - SP3
+     - serious
+     - A used spare flop put into a chain with ``SCE`` still tied low
+       captures ``D`` while the chain shifts, and the scan shift simulation
+       then fails the lengthened chain.
+     - The procedure puts ``SCE`` on ``scan_en``, ``SCD`` on the previous
+       flop and gives the simulation the new length, or lists the lost
+       coverage.
+     - Scan shift simulation and the floorplan check on the ECO's netlist
+   * - SP4
+     - moderate
+     - The collector's queue and credit counter lie 290 to 325 um from the
+       nearest groups, and ``result_ready`` into them is the top's worst
+       path. A fix there that adds a stage spends its slack.
+     - Listed as a weakness. The groups of the collector band stand outside
+       the channel mouths, where the cone's routes pass.
+     - Not covered until the first ECO (its routed timing)
+   * - SP5
+     - moderate
+     - The lane's 120 um counts wire only. A fix that adds a stage spends
+       about 0.3 ns on the gate, which leaves about 50 um, and 39% of cells
+       have a group that near.
+     - The specification states that the distance holds for a gate taken in
+       place of a design gate, and the 50 um rule for an added stage.
+     - The routed spare check (distance only)
+   * - SP6
+     - note
+     - Every group lies under one or two met4 straps and most under a met5
+       strap. The spare pins are li1, reached through a contact and met1,
+       which the straps' via stacks leave free.
+     - None needed.
+     - The ECO's routing, DRC and LVS
+   * - SP7
+     - serious
+     - No group fitted a lane channel, so the fallback stacked 8 to 11
+       groups at the channels' mouths, where placed logic had made global
+       routing overflow, and channel cells stayed 440 to 499 um from any
+       group.
+     - Groups stand 60 um off every soft blockage, one group in four rows
+       of at most 17.5 um stands in the middle of each gap of the lanes'
+       row, and a fallback that does not reach its cell stops the stage.
+       Global route of the reset paths went from -3.73 to -0.75 ns before
+       repair (run record 22).
+     - The routed spare check, global route of the top
+   * - SP8
+     - moderate
+     - An ECO that moves a flop's or mux's input off the tie net onto a 300
+       to 420 um leg breaks the antenna rule, and a metal-only ECO cannot add
+       a diode.
+     - The group gains a diode, tied like every input until an ECO moves it
+       to the long net.
+     - The ECO's antenna check and sign-off antenna
+   * - SP9
+     - moderate
+     - The router strips and redraws metal fill, so a frozen table that
+       holds only the ECO's layers fails on fill.
+     - The ECO's ``[frozen]`` table holds every routing layer and its vias,
+       and the ECO uses no step that adds, moves or sizes cells.
+     - The ECO's frozen check
+   * - SP10
+     - note
+     - Spare flops drive nothing and have a constant clock, so equivalence
+       and the reset check should not see them, but no check had yet run on
+       a build with spares.
+     - Run on revision B: sign-off equivalence, structure, crossings and
+       gatesim passed at both levels, and the four-state reset check passed.
+     - Sign-off at both levels, ``make reset-x`` (run record 22)
+   * - SP11
+     - moderate
+     - The top's count was 4.3% of its cells, above the 1 to 2% asked. About
+       half its cells are repair, port and clock buffers, and a cover of the
+       logic cells alone needs about 20 groups.
+     - Kept: every standard cell stays within the distance, since an ECO may
+       tap a buffered net anywhere. The top stands at 5.7% and the
+       specification gives the reason.
+     - The routed spare check
+   * - SP12
+     - moderate
+     - With one buffer a group, a long top fix whose near leg has an x1
+       AND-OR or OR-AND driver takes two groups, and no group had a delay
+       cell or a diode.
+     - A delay cell and a diode join the mix. The two-group rule for long
+       top fixes is in the specification.
+     - Not covered until the first ECO
+   * - SP13
+     - serious
+     - The routed check accepted an input on another group's tie net, a
+       flop's ``RESET_B`` on ``HI`` and a group spread apart, and its bad
+       inputs had no coverage case.
+     - The check requires the group's own tie net, ``RESET_B`` on ``LO`` and
+       a bounded extent, accepts a list of used spares for an ECO, and its
+       bad inputs gain a far cell, a foreign tie and a flop on ``HI``.
+     - ``make spares-check-bad`` in CI and ``make signoff``
+   * - SP14
+     - note
+     - dont_touch stops repair, but legalization could still move a spare.
+     - The spares are locked after the place stage's last legalization, and
+       the routed repairs lock only placed cells.
+     - The routed spare check (placement)

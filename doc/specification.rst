@@ -763,44 +763,57 @@ Group
 
 Every group is the same mix:
 
-============  ===============================  =====  ==========  ==========
-kind          cell                             count  width (um)  area (um2)
-============  ===============================  =====  ==========  ==========
-inverter      ``sky130_fd_sc_hd__inv_2``       2      2.76        7.51
-NAND          ``sky130_fd_sc_hd__nand2_2``     1      2.30        6.26
-NOR           ``sky130_fd_sc_hd__nor2_2``      1      2.30        6.26
-AND-OR        ``sky130_fd_sc_hd__a21oi_2``     1      3.22        8.76
-OR-AND        ``sky130_fd_sc_hd__o21ai_2``     1      3.22        8.76
-XOR           ``sky130_fd_sc_hd__xor2_2``      1      5.98        16.27
-mux           ``sky130_fd_sc_hd__mux2_2``      1      4.14        11.26
-buffer        ``sky130_fd_sc_hd__buf_8``       1      5.52        15.01
-scan flop     ``sky130_fd_sc_hd__sdfrtp_1``    2      23.00       62.56
-tie           ``sky130_fd_sc_hd__conb_1``      1      1.38        3.75
-total                                          12     53.82       146.39
-============  ===============================  =====  ==========  ==========
+============  ===================================  =====  ==========  ==========
+kind          cell                                 count  width (um)  area (um2)
+============  ===================================  =====  ==========  ==========
+inverter      ``sky130_fd_sc_hd__inv_2``           2      2.76        7.51
+NAND          ``sky130_fd_sc_hd__nand2_2``         1      2.30        6.26
+NOR           ``sky130_fd_sc_hd__nor2_2``          1      2.30        6.26
+AND-OR        ``sky130_fd_sc_hd__a21oi_2``         1      3.22        8.76
+OR-AND        ``sky130_fd_sc_hd__o21ai_2``         1      3.22        8.76
+XOR           ``sky130_fd_sc_hd__xor2_2``          1      5.98        16.27
+mux           ``sky130_fd_sc_hd__mux2_2``          1      4.14        11.26
+buffer        ``sky130_fd_sc_hd__buf_8``           1      5.52        15.01
+delay         ``sky130_fd_sc_hd__dlygate4sd3_1``   1      3.68        10.01
+scan flop     ``sky130_fd_sc_hd__sdfrtp_1``        2      23.00       62.56
+diode         ``sky130_fd_sc_hd__diode_2``         1      0.92        2.50
+tie           ``sky130_fd_sc_hd__conb_1``          1      1.38        3.75
+total                                              14     58.42       158.90
+============  ===================================  =====  ==========  ==========
 
 The gates are the x2 sizes, so that a spare can drive a few hundred um of
-wire. The buffer drives an ECO net that has to cross a band. The flops have
-the asynchronous reset of every flop in the design, and the scan pins.
+wire. The buffer drives an ECO net that has to cross a band, the delay cell
+mends hold on a changed path, and the diode takes the antenna charge of a
+long ECO net into a flop or mux input. The flops have an asynchronous reset,
+which the design's own ``sdfrtp`` flops use and its ``sdfxtp`` flops lack. A
+spare flop that replaces a flop without reset takes ``RESET_B`` from the tie
+cell's ``HI`` pin.
 
 Every input of a group, the flops' ``CLK``, ``D``, ``SCD``, ``SCE`` and
-``RESET_B`` included, is tied to the ``LO`` pin of the group's tie cell by one
-net (``spare_gNN_lo``). Outputs are left open. No spare switches, the flops
-are held in reset with ``Q`` low, and the four-state reset check sees no
-unknown from them. The cells and the tie net are dont_touch from insertion
-on, so no repair sizes, buffers or removes them. The group's leakage at tt is
-0.066 nW from the Liberty averages, about 4 nW for a lane and 2 nW for the top.
+``RESET_B`` and the diode included, is tied to the ``LO`` pin of the group's
+own tie cell by one net (``spare_gNN_lo``). Outputs are left open. No spare
+switches, the flops are held in reset with ``Q`` low, and the four-state
+reset check sees no unknown from them. The cells and the tie net are
+dont_touch from insertion on, so no repair sizes, buffers or removes them.
+The group's leakage at tt is 0.071 nW from the Liberty averages, 3.5 nW for a
+lane and 2.8 nW for the top.
 
 The spare flops are off the clock tree, with ``CLK`` tied low. As leaves they
 would add two loads a group to trees that are balanced to a few tens of ps,
 and clock them every cycle, while the lane's power is already over its target
-(``signoff/pending``). An ECO that uses a flop connects ``CLK`` to the nearest
-leaf net of its domain (``clk`` in a lane, ``clk`` or ``pclk`` at the top) and
-``RESET_B`` to that domain's reset net, and lists the flop as a clock-tree
-change of its ``[frozen]`` table. The spare flops join no scan chain, because
-the chains are stitched before the spares exist and a chained spare would have
-a loaded output. An ECO puts a flop that it uses into a chain of its domain,
-between two neighbours, or lists its loss of scan coverage.
+(``signoff/pending``). Most clock leaves are behind a clock gate, 887 of 994
+in a lane. An ECO that uses a flop connects ``CLK`` to an ungated leaf of its
+domain within about 50 um (``clk`` in a lane, ``clk`` or ``pclk`` at the
+top), or to the gated leaf whose enable the fix wants, and times the moved
+leaf at ss and ff. It connects ``RESET_B`` to the domain's reset net or to
+``HI``, and lists the flop as a clock-tree change of its ``[frozen]`` table.
+
+The spare flops join no scan chain, because the chains are stitched before
+the spares exist and a chained spare would have a loaded output. An ECO puts
+a flop that it uses into a chain of its domain between two neighbours, with
+``SCE`` on the ``scan_en`` tree and ``SCD`` on the previous flop's ``Q``, and
+gives the scan shift simulation the new chain length. Otherwise it lists the
+flop's loss of scan coverage.
 
 Distance
 ~~~~~~~~
@@ -827,6 +840,13 @@ behind the fix's gate, which costs about 0.35 ns on its own and (11.7 + 1.7) x
 0.166 = 2.2 ps per um, so 1.3 ns allows d = 430 um. The top's distance is
 420 um.
 
+These distances hold for a fix that takes a spare in place of a design gate,
+so that the path keeps its number of stages. A fix that adds a stage spends
+about 0.3 ns on the gate itself. In a lane that leaves about 50 um of wire,
+which 39% of the cells have to a group. At the top, a near leg driven by an
+x1 AND-OR or OR-AND gate also needs a buffer, so a long fix there takes the
+buffers of two groups.
+
 Placement
 ~~~~~~~~~
 
@@ -834,13 +854,13 @@ The groups are inserted in the place stage, after global placement and the
 stage's own buffers and tie cells, and locked once the stage has legalized
 them. The flow then writes ``spares.txt``, the record that the routed check
 compares with the final DEF. A group stands in four rows, at most 17.5 um
-wide, so that it fits between the halos of two lanes.
+wide.
 
-* Lane: groups stand on a checkerboard lattice of 85 um pitch. Any point is at
+* Lane: groups stand on a checkerboard lattice of 95 um pitch. Any point is at
   most one pitch from a lattice point in Manhattan distance, and a group's
   cells lie within about 15 um of its centre, so every cell has each kind
-  within about 100 um, against the 120 um allowed. The lane's 795.8 um core
-  takes 60 groups.
+  within about 110 um, against the 120 um allowed. The lane's 795.8 um core
+  takes 49 groups.
 * Top: the logic lies in bands and channels round the SRAMs and lanes. A
   greedy cover picks points of a 50 um grid until every cell, and every free
   grid point, has a group within 355 um. A cell that a later repair places
@@ -849,27 +869,40 @@ wide, so that it fits between the halos of two lanes.
   lane's keep-out (4 um halo) or a fence are never used, and neither are
   points within 60 um of a channel's soft blockage, whose mouths the wires
   into the collector band must pass. Each gap of the lanes' row, the three
-  channels and both ends, gets one group at its middle instead.
+  channels and both ends, gets one group at its middle instead. The 17 um
+  between two lanes' halos stretches such a group along its channel, up to
+  about 135 um.
 
 ==========  =======  ======  ===========  ===============  ===============
 level       groups   cells   area (um2)   share of cells   worst distance
 ==========  =======  ======  ===========  ===============  ===============
-fit_lane    60       720     8,783        1.9% of 37,692   96 um (120)
-itof_top    43       516     6,295        5.4% of 9,482    396 um (420)
+fit_lane    49       686     7,786        1.8% of 37,839   108 um (120)
+itof_top    40       560     6,356        5.7% of 9,753    418 um (420)
 ==========  =======  ======  ===========  ===============  ===============
 
 The lane lies within the 1 to 2% of cells asked for. The top does not: its
-9,482 cells are spread over a 3.3 x 2.1 mm die round twelve macros, from the
-port buffers on three edges to the repeaters in the channels, and repair
-adds cells where none stood at placement. Covering the whole free area at
-420 um takes 43 groups. A cover of the placed cells alone took 33 groups,
-and left two repair cells 440 and 460 um from the nearest group after
-routing (run record 22).
+cells are spread over a 3.3 x 2.1 mm die round twelve macros, from the port
+buffers on three edges to the repeaters in the channels, and repair adds
+cells where none stood at placement. Covering the whole free area at 420 um
+takes 40 groups. A cover of the placed cells alone took 33 groups, and left
+two repair cells 440 and 460 um from the nearest group after routing (run
+record 22). About half of the top's cells are repair, port and clock
+buffers; a cover of the logic cells alone would need about 20 groups, but
+would leave those buffers, which an ECO may have to tap, beyond the distance.
+
+The routed check (``make spares-check``) holds each level's final DEF to the
+record: every group whole and within its extent, every input on its own
+group's tie net, the flops' ``RESET_B`` on ``LO``, no output loaded, nothing
+sized, moved or removed, and every standard cell within the distance of each
+kind.
 
 An ECO on these groups clears dont_touch on the cells and nets that it
 reconnects, moves the used inputs off the tie net and routes in metal. The
-lane's outline and its 60% starting utilization do not change, since the
-spares are placed after the utilization is set, as the taps are.
+router strips and redraws the metal fill, so the ECO's ``[frozen]`` table
+holds every routing layer and its vias, and the ECO uses no step that adds,
+moves or sizes cells. The lane's outline and its 60% starting utilization do
+not change, since the spares are placed after the utilization is set, as the
+taps are.
 
 Known limits
 ------------

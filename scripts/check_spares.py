@@ -151,7 +151,18 @@ def read_plan(path, level):
         mix[(entry["kind"], entry["master"])] += int(entry["count"])
     if level not in plan["levels"]:
         raise SystemExit(f"spare check FAIL: level {level} not in {path}")
+    for key in ("distance_um", "extent_um"):
+        if key not in plan["levels"][level]:
+            raise SystemExit(f"spare check FAIL: no {key} for {level} in {path}")
     return mix, plan["levels"][level]
+
+
+def read_used(path):
+    names = set()
+    with open(path) as listing:
+        for line in listing:
+            names.update(line.split("#", 1)[0].split())
+    return names
 
 
 def read_record(path):
@@ -172,10 +183,15 @@ def read_record(path):
     return spares, errors
 
 
-def centre(master, x, y, orient, sizes):
+def footprint(master, orient, sizes):
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
+    return width, height
+
+
+def centre(master, x, y, orient, sizes):
+    width, height = footprint(master, orient, sizes)
     return x + width / 2, y + height / 2
 
 
@@ -212,6 +228,7 @@ def main():
     parser.add_argument("--record", required=True, help="spares.txt of the insertion stage")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", help="spares that an ECO has put to use, one name a line")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -235,6 +252,7 @@ def main():
     spares, errors = read_record(args.record)
     sizes, directions = read_lef(args.lef)
     units, die, components, nets = read_def(args.def_file)
+    used = read_used(args.used) if args.used else set()
 
     # RECORD
     found = list(errors)
@@ -255,11 +273,16 @@ def main():
         for spare in members:
             if not re.fullmatch(f"spare_{re.escape(group)}_{spare.kind}\\d*", spare.name):
                 found.append(f"{spare.name} is not named as a {spare.kind} of {group}")
-    result("record", found, f"{len(groups)} groups and {len(spares)} cells recorded, {sum(mix.values())} cells a group")
+    recorded = {spare.name: spare for spare in spares}
+    for name in sorted(used - set(recorded)):
+        found.append(f"{name} in {args.used} is not a recorded spare")
+    summary = f"{len(groups)} groups and {len(spares)} cells recorded, {sum(mix.values())} cells a group"
+    if args.used:
+        summary += f", {len(used & set(recorded))} in use"
+    result("record", found, summary)
 
     # PLACEMENT
     found = []
-    recorded = {spare.name: spare for spare in spares}
     for spare in spares:
         if spare.name not in components:
             found.append(f"{spare.name} missing from the DEF")
@@ -277,6 +300,33 @@ def main():
             found.append(f"{name} in the DEF is not in the record")
     result("placement", found, f"{len(spares)} spares placed as recorded")
 
+    # GROUP EXTENT
+    found = []
+    extents = {}
+    for group, members in sorted(groups.items()):
+        boxes = []
+        for spare in members:
+            master, x, y, orient = components.get(spare.name, (None, None, None, None))
+            if master not in sizes or x is None:
+                continue
+            width, height = footprint(master, orient, sizes)
+            boxes.append((x / units, y / units, x / units + width, y / units + height))
+        if boxes:
+            extents[group] = (round(max(box[2] for box in boxes) - min(box[0] for box in boxes), 3),
+                              round(max(box[3] for box in boxes) - min(box[1] for box in boxes), 3))
+    extent_limit = float(level["extent_um"])
+    for group, (width, height) in sorted(extents.items(), key=lambda item: -max(item[1])):
+        if max(width, height) > extent_limit:
+            found.append(f"{group} spans {width:.1f} x {height:.1f} um, beyond {extent_limit:g} um on a side")
+    largest = max(extents, key=lambda group: (max(extents[group]), group), default=None)
+    if largest:
+        extent = f"{largest} {extents[largest][0]:.1f} x {extents[largest][1]:.1f} um"
+        summary = f"largest group {extent}, at most {extent_limit:g} um a side"
+    else:
+        extent = "none"
+        summary = "no group placed"
+    result("extent", found, summary)
+
     # TIED INPUTS
     pin_nets = defaultdict(list)
     for net, pins in nets.items():
@@ -292,9 +342,12 @@ def main():
 
     found = []
     tied = high = 0
+    tied_pins = []
     for spare in spares:
         if spare.master not in directions:
             found.append(f"{spare.name}: {spare.master} is in none of the LEFs")
+            continue
+        if spare.name in used:
             continue
         for pin, pin_direction in sorted(directions[spare.master].items()):
             if pin_direction != "INPUT":
@@ -318,13 +371,56 @@ def main():
             else:
                 tied += 1
                 high += ties[0][1] == "HI"
-    result("inputs", found, f"{tied} spare inputs tied ({high} high)")
+                tied_pins.append((spare, pin, on[0], ties))
+    summary = f"{tied} spare inputs tied ({high} high)"
+    if args.used:
+        summary += ", spares in use exempt"
+    result("inputs", found, summary)
+
+    # OWN TIE
+    found = []
+    own_ties = defaultdict(set)
+    for spare in spares:
+        if spare.master == TIE_MASTER:
+            own_ties[spare.group].add(spare.name)
+    for spare, pin, net, ties in tied_pins:
+        if any(inst in own_ties[spare.group] for inst, _ in ties):
+            continue
+        holders = ", ".join(f"{inst}/{tie} of group {recorded[inst].group}" if inst in recorded
+                            else f"design tie cell {inst}/{tie}" for inst, tie in ties)
+        own = " ".join(sorted(own_ties[spare.group])) or f"no tie cell of {spare.group}"
+        found.append(f"{spare.name}/{pin} on net {net} held by {holders}, not by {own}")
+    result("tie", found, f"{len(tied_pins) - len(found)} spare inputs on their own group's tie cell")
+
+    # FLOP RESET
+    low_nets = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin == "LO" and inst in recorded and recorded[inst].master == TIE_MASTER:
+                low_nets[recorded[inst].group] = net
+    found = []
+    held = 0
+    for spare in spares:
+        if spare.kind != "flop" or spare.name in used:
+            continue
+        if "RESET_B" not in directions.get(spare.master, {}):
+            found.append(f"{spare.name}: {spare.master} has no RESET_B pin")
+            continue
+        on = pin_nets.get((spare.name, "RESET_B"), [])
+        low = low_nets.get(spare.group)
+        if low is None:
+            found.append(f"{spare.name}/RESET_B: group {spare.group} has no LO net")
+        elif on != [low]:
+            found.append(f"{spare.name}/RESET_B on {' '.join(on) or 'no net'}, not on its group's LO net {low}")
+        else:
+            held += 1
+    result("reset", found, f"{held} spare flops held in reset by their group's LO net")
 
     # UNLOADED OUTPUTS
     found = []
     outputs = 0
     for spare in spares:
-        if spare.master == TIE_MASTER or spare.master not in directions:
+        if spare.master == TIE_MASTER or spare.master not in directions or spare.name in used:
             continue
         for pin, pin_direction in sorted(directions[spare.master].items()):
             if pin_direction not in ("OUTPUT", "INOUT"):
@@ -335,7 +431,10 @@ def main():
                 if others:
                     found.append(f"{spare.name}/{pin} on net {net} with {' '.join(others[:4])}"
                                  + (f" and {len(others) - 4} more" if len(others) > 4 else ""))
-    result("outputs", found, f"{outputs} spare outputs free")
+    summary = f"{outputs} spare outputs free"
+    if args.used:
+        summary += ", spares in use exempt"
+    result("outputs", found, summary)
 
     # COVERAGE
     cells = []
@@ -352,7 +451,7 @@ def main():
     spare_points = defaultdict(list)
     spare_names = defaultdict(list)
     for spare in spares:
-        if spare.master in sizes:
+        if spare.master in sizes and spare.name not in used:
             spare_points[spare.kind].append(centre(spare.master, spare.x, spare.y, spare.orient, sizes))
             spare_names[spare.kind].append(spare.name)
 
@@ -361,7 +460,10 @@ def main():
     tile = max(limit / 2, 5.0)
     for kind in sorted({kind for kind, _ in mix}):
         if not spare_points[kind]:
-            found.append(f"no {kind} spare in the record")
+            if any(spare.kind == kind for spare in spares):
+                found.append(f"every {kind} spare is in use")
+            else:
+                found.append(f"no {kind} spare in the record")
             continue
         distances = nearest(points, spare_points[kind], tile)
         if not distances:
@@ -388,8 +490,9 @@ def main():
         listed = ", ".join(f"{check} {count}" for check, count in faults.items() if count)
         say(f"spare check FAIL: {listed}")
     else:
-        say(f"spare check PASS: {len(groups)} groups, {len(spares)} cells, {area:.1f} um2,"
-            f" worst distance (um) {reach}")
+        usage = f", {len(used)} used" if args.used else ""
+        say(f"spare check PASS: {len(groups)} groups, {len(spares)} cells{usage}, {area:.1f} um2,"
+            f" largest group {extent}, worst distance (um) {reach}")
     if args.report:
         with open(args.report, "w") as report:
             report.write("\n".join(lines) + "\n")

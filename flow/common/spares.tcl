@@ -6,7 +6,7 @@ foreach {entry kind master count} [regexp -all -inline \
         {\{"kind": "([a-z_]+)", "master": "([A-Za-z0-9_]+)", "count": ([0-9]+)\}} $spare_plan_text] {
     lappend spare_mix $kind $master $count
 }
-if {![regexp "\"$::env(DESIGN_NAME)\": \\{\"placement\": \"(lattice|cover)\", \"pitch_um\": (\[0-9.\]+), \"distance_um\": (\[0-9.\]+), \"margin_um\": (\[0-9.\]+)\\}" \
+if {![regexp "\"$::env(DESIGN_NAME)\": \\{\"placement\": \"(lattice|cover)\", \"pitch_um\": (\[0-9.\]+), \"distance_um\": (\[0-9.\]+), \"margin_um\": (\[0-9.\]+)\[^\}\]*\\}" \
         $spare_plan_text -> spare_placement spare_pitch spare_distance spare_margin] || [llength $spare_mix] == 0} {
     utl::error FLW 300 "no spare plan for $::env(DESIGN_NAME) in $spare_plan_file"
 }
@@ -208,12 +208,26 @@ proc insert_spares {halo} {
         lappend keepouts [list [expr {[spare_um [$box xMin]] - $halo}] [expr {[spare_um [$box yMin]] - $halo}] \
                               [expr {[spare_um [$box xMax]] + $halo}] [expr {[spare_um [$box yMax]] + $halo}]]
     }
+    set macros $keepouts
     foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
             lappend keepouts [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
         }
     }
-    set cells [spare_logic_cells $block]
+    # Repair's new buffers may stand over a macro until they are legalized.
+    set cells {}
+    foreach cell [spare_logic_cells $block] {
+        set inside 0
+        foreach box $macros {
+            if {[spare_in_box {*}$cell $box]} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            lappend cells $cell
+        }
+    }
     set reach [expr {$::spare_distance - $::spare_margin}]
     if {$::spare_placement eq "lattice"} {
         set centers [spare_lattice $cells $core $keepouts]
@@ -259,7 +273,11 @@ proc insert_spares {halo} {
             set nearest [expr {min($nearest, abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y))}]
         }
         if {$nearest > $reach} {
-            lappend centers [spare_free_point $x $y $keepouts $core]
+            set center [spare_free_point $x $y $keepouts $core]
+            if {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y) > $reach} {
+                utl::error FLW 303 "no free point within [format %.0f $reach] um of the cell at ([format %.1f $x], [format %.1f $y])"
+            }
+            lappend centers $center
             incr added
         }
     }

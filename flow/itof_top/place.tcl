@@ -43,8 +43,10 @@ repair_design
 
 # SETUP
 # The reset nets cross the whole die from the west edge, and only timing
-# repair gives them a tree shallow enough for recovery.
-repair_timing -setup
+# repair gives them a tree shallow enough for recovery. Their routes detour
+# round the spare groups and the macros, and global route read them 1.0 to
+# 3.7 ns slower than placement did, so they are repaired with 1 ns in hand.
+repair_timing -setup -setup_margin 1.0
 detailed_placement
 check_placement
 lock_spares

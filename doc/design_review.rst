@@ -710,7 +710,7 @@ plan that run record 22 built.
        half its cells are repair, port and clock buffers, and a cover of the
        logic cells alone needs about 20 groups.
      - Kept: every standard cell stays within the distance, since an ECO may
-       tap a buffered net anywhere. The top stands at 5.7% and the
+       tap a buffered net anywhere. The top stands at 5.9% and the
        specification gives the reason.
      - The routed spare check
    * - SP12

@@ -877,7 +877,7 @@ wide.
 level       groups   cells   area (um2)   share of cells   worst distance
 ==========  =======  ======  ===========  ===============  ===============
 fit_lane    49       686     7,786        1.8% of 37,839   108 um (120)
-itof_top    40       560     6,356        5.7% of 9,753    418 um (420)
+itof_top    40       560     6,356        5.9% of 9,530    405 um (420)
 ==========  =======  ======  ===========  ===============  ===============
 
 The lane lies within the 1 to 2% of cells asked for. The top does not: its
@@ -1017,10 +1017,10 @@ commit      file                         reason
 f0eafca     ``rtl/itof_dispatch.v``      ``+test=restart`` failed: a sample taken as the
                                          run stopped let IDLE read 1 for one cycle (review
                                          case S4, run record 08)
-REV_B       ``rtl/itof_collect.v``       ECO 1 (run record 20), taken into the sources for
+2961441     ``rtl/itof_collect.v``       ECO 1 (run record 20), taken into the sources for
                                          revision B: the distance is rounded to nearest
                                          instead of truncated, on request
 ==========  ===========================  ==================================================
 
-The row marked REV_B is the commit that opens revision B (run record 22).
-Release 1.5 carried the same change as a patch on release 1.4's routed top.
+Commit 2961441 opens revision B (run record 22). Release 1.5 carried the
+same change as a patch on release 1.4's routed top.

@@ -89,6 +89,13 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 21   612cbd3  itof_top  release       +0.348   0        +0.051   0         0      131,086      PASS
 21   612cbd3  itof_top  ECO release   +0.338   0        +0.051   0         0      131,281      PASS
 21   612cbd3  both      flat, ss      +0.144   0        +0.051   \-        \-     \-           ECO 1
+22   \-       itof_top  sign-off      -0.036   -0.523   +0.055   0         0      132,810      try 1
+22   \-       itof_top  global route  -3.727   -140.5   \-       \-        \-     \-           try 2
+22   \-       itof_top  route         +0.193   0        +0.048   0         0      \-           try 3
+22   \-       fit_lane  sign-off      +0.208   0        +0.068   0         0      434,275      record
+22   \-       itof_top  sign-off      +0.223   0        +0.051   0         0      136,010      try 6
+22   \-       itof_top  route         +0.188   0        +0.052   0         0      \-           try 7
+22   \-       both      flat, ss      +0.304   0        +0.258   \-        \-     \-           try 7
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -123,6 +130,9 @@ signoff`` with ``--record`` on 25e1b66 (top figures shown). In record 18,
 which failed in shift mode (hold column at ss), "test_mode" a working-tree
 build whose layout-only ``test_mode`` path missed, and "record" ``make
 signoff`` with ``--record`` on 4fa9b4b, whose flat row counts 12 hold cells.
+In record 22, "try 1" to "try 7" are the top's builds with spares in the
+order that the record gives, "record" the lane's sign-off with ``--record``
+(its GDS is try 7's), and try 6 passed sign-off but missed the budget table.
 Records:
 
 - 01_first_synthesis.rst
@@ -146,6 +156,7 @@ Records:
 - 19_release_1_4.rst
 - 20_eco1.rst
 - 21_release_1_5.rst
+- 22_revision_b.rst
 
 Releases
 --------

@@ -45,8 +45,11 @@ repair_design
 # The reset nets cross the whole die from the west edge, and only timing
 # repair gives them a tree shallow enough for recovery. Their routes detour
 # round the spare groups and the macros, and global route read them 1.0 to
-# 3.7 ns slower than placement did, so they are repaired with 1 ns in hand.
-repair_timing -setup -setup_margin 1.0
+# 3.7 ns slower than placement did. The result bus from the far lane to the
+# collector's credit counter meets timing with 1.7 ns to spare, yet must stay
+# within the lane's 6.5 ns output budget, which the top's view does not hold.
+# Setup is therefore repaired with 2.5 ns in hand.
+repair_timing -setup -setup_margin 2.5
 detailed_placement
 check_placement
 lock_spares

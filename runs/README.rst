@@ -96,6 +96,9 @@ rec  commit   level     stage         WNS      TNS      hold     overflow  DRC  
 22   \-       itof_top  sign-off      +0.223   0        +0.051   0         0      136,010      try 6
 22   \-       itof_top  route         +0.188   0        +0.052   0         0      \-           try 7
 22   \-       both      flat, ss      +0.304   0        +0.258   \-        \-     \-           try 7
+23   74cfa14  fit_lane  release       +0.208   0        +0.068   0         0      434,275      PASS
+23   74cfa14  itof_top  release       +0.189   0        +0.052   0         0      134,850      PASS
+23   74cfa14  both      flat, ss      +0.189   0        +0.258   \-        \-     \-           flat
 ===  =======  ========  ============  =======  =======  =======  ========  =====  ===========  ======
 
 The lane's first routed run before commit 578dd34 missed setup by 0.44 ns
@@ -157,6 +160,7 @@ Records:
 - 20_eco1.rst
 - 21_release_1_5.rst
 - 22_revision_b.rst
+- 23_release_1_6.rst
 
 Releases
 --------
@@ -174,6 +178,7 @@ release  commit   run record
 1.3      dfe7f56  16, 17
 1.4      b9d4ab1  18, 19
 1.5      612cbd3  20, 21
+1.6      74cfa14  22, 23
 =======  =======  ==========
 
 Release 1.0 is the design signed off in record 09. Both GDS files of its
@@ -280,3 +285,14 @@ top cell area                  131,086 um2             131,281 um2
 lane / top power               25.8 / 202.7 mW         25.8 / 202.7 mW
 top mutants all / control      28 of 30 / 18 of 20     28 of 30 / 18 of 20
 =============================  ======================  ===============================
+
+Release 1.6 (commit 74cfa14) is revision B: ECO 1 taken into the sources,
+and both levels laid out again with spare-cell groups, 49 a lane and 40 at
+the top, each of 14 cells (record 22). ``eco/eco1`` and ECO 1's layout
+stages left main, so release 1.5 rebuilds from its own commit. A clean
+clone's ``make signoff`` gave SIGNOFF PASS at both levels with the release
+bars, and every own check passed (record 23). Record 23 compares 1.5 with
+1.6 figure by figure and explains each loss: the top's setup fell to
++0.189 ns on the ``rst_n`` recovery bound, the lane's hold to +0.068 ns on
+an input, flat skew rose to 0.521 ns within the 0.6 ns limit, and the
+lane's spread is 0.1506 ns, listed against its 0.15 ns target.

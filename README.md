@@ -14,39 +14,40 @@ metal alone.
 
 ## Targets and results
 
-Figures are from run record 22's builds of revision B at this commit: the
-lane's sign-off with `--record` and the top's flow, flat timing and budget
-table of its last build (try 7), whose sign-off is release 1.6's run, unless
-the row names another record. Figures on an SRAM path rest on the
+Figures are from revision B's sign-off with `--record` on a clean clone of
+035c3c0 (run record 22), which the release run of release 1.6 at commit
+74cfa14 repeated (run record 23), unless the row names another record. Figures on an SRAM path rest on the
 SRAMs' typical-only Liberty, and power and IR drop on 5 mW a SRAM, so they
 are estimates.
 
-| target (the specification's) | limit | revision B | record |
+| target (the specification's) | limit | release 1.6 | record |
 |---|---|---|---|
-| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | 22 |
+| throughput, clk cycles a pixel (bench workload) | at most 4.0 | 3.995 | 22, 23 |
 | fit error, four iterations against a floating-point fit | converges | phase RMS 0.86, max 41 (1/65536 turn, A of 100 LSB and more) | `model/fit_error.py` |
 | outline, top / lane | within 7 mm2, about 1.6:1 / at most 640,000 um2 | 3,340 x 2,090 um, 6.981 mm2 / 795.8 um square, 633,298 um2 | 09 |
-| lane sign-off, both modes, three corners | SIGNOFF PASS | PASS: setup +0.208, hold +0.068 ns, 25.9 mW (estimate) | 22 |
-| top sign-off, both modes, three corners | SIGNOFF PASS | PASS on try 6: setup +0.223, hold +0.051 ns, 202.9 mW with the lanes (estimate); try 7's flow +0.188 / +0.052 ns | 22 |
-| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.304 ns (ss, function), +0.189 ns (ss, shift); hold +0.052 ns (ff), +0.112 ns (tt) | 22 |
-| clk insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.192 ns (flat, ss) | 22 |
-| skew within clk across both levels | at most 0.6 ns | 0.521 ns (flat, ss) | 22 |
-| skew inside a lane | 0.18 ns (0.15 ns target) | see the release run | 22 |
-| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | 22 |
-| static IR drop, lane / top, each rail | 1.0% / 2.0% | pass at both levels (estimates), figures in the release run | 22 |
+| lane sign-off, both modes, three corners | SIGNOFF PASS | PASS: setup +0.208, hold +0.068 ns, 25.9 mW (estimate) | 22, 23 |
+| top sign-off, both modes, three corners | SIGNOFF PASS | PASS: setup +0.189, hold +0.052 ns, 202.5 mW with the lanes (estimate) | 22, 23 |
+| flat setup and hold, both modes, ss, tt and ff | not negative | setup +0.304 ns (ss, function), +0.189 ns (ss, shift); hold +0.052 ns (ff), +0.112 ns (tt) | 22, 23 |
+| clk insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.192 ns (flat, ss) | 22, 23 |
+| skew within clk across both levels | at most 0.6 ns | 0.521 ns (flat, ss) | 22, 23 |
+| skew inside a lane | 0.18 ns (0.15 ns target) | 0.1506 ns (sign-off, ss), open | 22, 23 |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | 22, 23 |
+| static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.027%, top 0.555% (estimates) | 22, 23 |
 | mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 22, CI |
 | coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 22, CI |
 | spare cells, about 1 to 2% of each level's cells | 1 to 2% | lane 686 (1.8%), top 560 (5.9%, open) | 22 |
-| lane sign-off power (release 1.1 target, ours) | at most 23.0 mW | 25.9 mW, open | 22 |
-| block sign-off power (release 1.3 target, ours) | at most 205 mW (estimate) | 202.9 mW on try 6 (estimate) | 22 |
-| cells added by the top's hold repair (release 1.1 target, ours) | at most 150 | 6 on the released lane; release 1.2's lane in CI | 22 |
+| lane sign-off power (release 1.1 target, ours) | at most 23.0 mW | 25.9 mW, open | 22, 23 |
+| block sign-off power (release 1.3 target, ours) | at most 205 mW (estimate) | 202.5 mW (estimate) | 22, 23 |
+| cells added by the top's hold repair (release 1.1 target, ours) | at most 150 | 6 on the released lane, 68 on release 1.2's | 23, CI |
 
 ## Status
 
-Revision B, at this commit, is ECO 1 in the sources with spare cells at
-both levels (run record 22), and is the candidate for release 1.6. Until its
-release run from a clean clone is recorded, the current release is release
-1.5, commit 612cbd3 (run record 21). Earlier releases, back to 1.0, are listed and compared in Runs,
+The current release is release 1.6, commit 74cfa14 (run records 22 and 23):
+revision B, with ECO 1 in the sources and spare cells at both levels. A
+clean clone's `make signoff` gave SIGNOFF PASS at both levels with the
+release bars, and every own check passed. Against release 1.5 the top's
+setup fell from +0.338 to +0.189 ns and the lane's hold from +0.085 to
++0.068 ns; run record 23 gives each cause. Earlier releases, back to 1.0, are listed and compared in Runs,
 section Releases (`runs/README.rst`), and each rebuilds from its own commit.
 
 Closed:
@@ -66,11 +67,14 @@ Closed:
   level's last netlist, flat timing, budget table, lane probes, hand-off
   views, the top's hold cells and the spares.
 
-Open (`signoff/pending` lists the lane's power as `lane_clock_power`):
+Open (`signoff/pending` lists the lane's power and spread):
 - The lane's sign-off power is 25.9 mW against our 23.0 mW target. Its gated
   tree still clocks its gate copies and plain registers every cycle, and the
   five trees that reached lower power spread the lane's registers too far
   (run record 11).
+- The lane's register spread is 0.1506 ns against our 0.15 ns target, within
+  the specification's 0.18 ns, after the spares moved its leaves. No attempt
+  at it has been made yet (run record 23).
 - The top's spares are 5.9% of its cells, above the 1 to 2% asked, because
   its cells and repair buffers spread over the whole die (run record 22).
 - Spare-cell weaknesses from the review: a fix that adds a stage in a lane
@@ -96,9 +100,11 @@ synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst` (with their versions and the step each runs), OpenROAD,
 KLayout, Verilator and Python 3.
 
-- `make ci` runs every check that a landing must pass (the test command).
+- `make ci` runs every check that a landing must pass (the test command);
+  a clean clone of 035c3c0 passed its 28 steps in 33 minutes.
 - `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-  sign-off of each with the release bars, and runs every own check.
+  sign-off of each with the release bars, and runs every own check (46
+  minutes at eight threads from a clean clone of 74cfa14, run record 23).
 - `make lane` and `make top` build each level in `build/`. `make handoff`
   writes the views for chip integration into `build/handoff/` (Integration
   notes, in `doc/`).

@@ -1,10 +1,11 @@
 Interface
 =========
 
-``itof_top`` fits phase, amplitude and offset to the eight correlation samples
-of each pixel and returns one 32-bit result word per pixel. Samples and
-calibration words enter on two valid/ready streams on ``clk``, results leave on
-a third, and the host configures the engine and loads the correlation template
+``itof_top`` fits phase and amplitude, with the offset removed by centring the
+samples, and returns no offset. It fits the eight correlation samples of each
+pixel and returns one 32-bit result word per pixel. Samples and calibration
+words enter on two valid/ready streams on ``clk``, results leave on a third,
+and the host configures the engine and loads the correlation template
 over APB on ``pclk``. Inside, four ``fit_lane`` instances do the fitting. This
 note gives what is seen at the ports and registers of both levels. How the
 engine works inside is in the specification.
@@ -19,8 +20,9 @@ clock      frequency   use
 ``pclk``   50 MHz      APB slave and registers, asynchronous to ``clk``
 =========  ==========  ====================================================
 
-Both clocks must run whenever either reset is asserted. In scan shift both run
-at 20 MHz as separate scan clocks.
+Both clocks run at their nominal frequencies, with any phase between them, and
+every figure in cycles holds there. Both clocks must run whenever either reset
+is asserted. In scan shift both run at 20 MHz as separate scan clocks.
 
 A stream word is transferred at a rising edge of ``clk`` at which valid and
 ready are both high and the ``clk`` domain is out of reset. The rules are those
@@ -188,22 +190,23 @@ served once the domain leaves reset.
 Register map
 ~~~~~~~~~~~~
 
-=============  ==============  ======  ======  ===================================================
+=============  ==============  ======  ======  =================================================================
 address        name            access  reset   content
-=============  ==============  ======  ======  ===================================================
+=============  ==============  ======  ======  =================================================================
 0x000          CTRL            RW      0x0     enable and commit
 0x004          STATUS          RO/W1C  0x10    engine state
 0x008          ROW_LENGTH      RW      640     [9:0] pixels a row, 1 to 640
 0x00C          FRAME_LENGTH    RW      480     [9:0] rows a frame, 1 to 1023
 0x010          SCALE0          RW      0x0     [15:0] distance scale, frequency 0
 0x014          SCALE1          RW      0x0     [15:0] distance scale, frequency 1
-0x018          PIXEL_COUNT     RO      0x0     [31:0] results delivered in this run, wraps
-0x01C          FRAME_COUNT     RO      0x0     [15:0] frames completed in this run, wraps
+0x018          PIXEL_COUNT     RO      0x0     [31:0] results taken at the result port in this run, wraps
+0x01C          FRAME_COUNT     RO      0x0     [15:0] frames whose last result has been taken in this run, wraps
 0x400 - 0x4FC  TEMPLATE        WO      none    entry n at 0x400 + 4n, reads return 0
-=============  ==============  ======  ======  ===================================================
+=============  ==============  ======  ======  =================================================================
 
 Every other address is unmapped. The upper bits of ROW_LENGTH, FRAME_LENGTH,
-SCALE0 and SCALE1 are reserved.
+SCALE0 and SCALE1 are reserved. Writes to PIXEL_COUNT and FRAME_COUNT complete
+normally and change nothing.
 
 CTRL
 
@@ -349,9 +352,10 @@ On the ``pclk`` side, CLK_IN_RESET reads 1 no later than three ``pclk``
 cycles after ``rst_n`` falls. From then on ENABLE is held clear,
 CLK_RESET_SEEN is set and TPL_VALID is cleared. A TEMPLATE write in progress
 ends with PSLVERR at the next ``pclk`` edge, and a commit in progress is
-abandoned, so TPL_BUSY clears. Every pixel held in the
-engine is lost, and the template tables of the lanes are undefined until the
-host writes all 64 entries and commits again. The ``pclk`` registers keep
+abandoned, so TPL_BUSY reads 0 no later than five ``pclk`` cycles after
+``rst_n`` falls. Every pixel held in the engine is lost, and the template
+tables of the lanes are undefined until the host writes all 64 entries and
+commits again. The ``pclk`` registers keep
 their values.
 
 CLK_IN_RESET reads 0 no later than five ``pclk`` cycles after ``rst_n`` rises.
@@ -376,7 +380,9 @@ configuration again. The lanes keep their template, but TPL_VALID reads 0.
 A template write in progress is abandoned, and its entry is either written with
 that transfer's word or left unchanged. The first transfer can have its setup
 phase in the first ``pclk`` cycle after ``presetn`` rises. A register access
-completes as soon as the domain leaves reset. A transfer that needs the
+completes as soon as the domain leaves reset. A transfer cut by ``presetn`` is
+lost with the registers. If ``apb_psel`` is still high when the domain leaves
+reset, it is served again as a new transfer. A transfer that needs the
 ``clk`` domain ends with PSLVERR until CLK_IN_RESET has fallen, two to three
 ``pclk`` cycles after the domain leaves reset.
 
@@ -453,9 +459,10 @@ check this, and its results are not defined if it is broken. ``job_valid``
 must stay low while ``tpl_busy`` is high.
 
 While ``rst_n`` is low, ``job_ready``, ``res_valid`` and ``tpl_busy`` are 0 and
-every job in the lane is lost. The template table has no reset. The first job
-can be taken at the first rising edge after ``rst_n`` rises at which
-``job_ready`` is high. In the block ``rst_n`` is the synchronized ``clk``
+every job in the lane is lost. The template table has no reset, but the
+commit's starting-estimate terms do, so the lane needs ``tpl_commit`` after
+``rst_n`` before its first job. The first job can be taken at the first
+rising edge after ``rst_n`` rises at which ``job_ready`` is high. In the block ``rst_n`` is the synchronized ``clk``
 domain reset, so the lane sees the length given in `Resets`_.
 
 Scan

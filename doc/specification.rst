@@ -2,7 +2,8 @@ Specification
 =============
 
 saugatuck-itof is the depth-fit engine of a coded time-of-flight sensor
-processor. For every pixel it fits phase, amplitude and offset to eight 12-bit
+processor. For every pixel it fits phase and amplitude, with the offset removed
+by centring the samples, and returns no offset. It fits eight 12-bit
 correlation samples against a stored 64-entry correlation template, using four
 Gauss-Newton iterations, then applies the pixel's calibration and converts the
 phase to a distance. It is one block, ``itof_top``, in sky130hd at 100 MHz. It
@@ -40,8 +41,10 @@ E   cycles per pixel    engine rate        margin
 
 E = 4 is kept for the case that synthesis asks for a shallower loop, never to
 save area. The workload run of the testbench must measure at most 4.0 cycles
-per pixel at E = 2. The top level is faster than the lanes, so it never sets
-the rate: the dispatcher can deal one pixel in 1.25 cycles and the collector
+per pixel at E = 2, measured from the first to the last result of a run at
+full rate with ``result_ready`` high, divided by the number of results less
+one. The top level is faster than the lanes, so it never sets the rate: the
+dispatcher can deal one pixel in 1.25 cycles and the collector
 can deliver one result in 1.5 cycles.
 
 Fit lane
@@ -218,10 +221,10 @@ For column c (entries j = c + 8m, m = 0 to 7), with exact integer sums:
   products.
 * p = (8 Svv - Sv^2) >> 11, q = (8 Svs - Sv Ss) >> 11 and
   r = (8 Sss - Ss^2) >> 11, each wrapped to 25 bits.
-* D = pr - q^2 exactly. With nD its bit length and nN that of the largest of
-  p, q and r, the exponent is e = nD - nN - 5.
-* mD = floor(2^30 / Dn), where Dn is the top 16 bits of D. Then
-  m11 = (r mD) >> (nN - 1), m12 = (q mD) >> (nN - 1) and
+* D = pr - q^2 exactly. With nD its bit length and nN the bit length of the
+  largest magnitude of p, q and r, the exponent is e = nD - nN - 5.
+* mD = floor(2^30 / Dn), where Dn is D shifted so that its top bit is bit 15.
+  Then m11 = (r mD) >> (nN - 1), m12 = (q mD) >> (nN - 1) and
   m22 = (p mD) >> (nN - 1).
 * A column with D of 0 or less, or e below 1, is degenerate. Its m terms and e
   are 0, so both steps are 0 and a pixel on it keeps its starting estimate.
@@ -305,7 +308,9 @@ Iterations 0 to 13 use arithmetic shifts and the arctangent table
 floor(atan(2^-n) 2^18 / (2 pi) + 0.5). The phase is angle bits [17:2],
 rounded by the 2'b10 in the start angle. The magnitude is taken after eleven
 iterations, and its gain of 1.64676 is never divided out because only the
-ratio of two such magnitudes is used.
+ratio of two such magnitudes is used. An iteration with y >= 0 turns
+clockwise and adds the arctangent. The commit's pass starts from angle
+{0, 2'b10}.
 
 The template's 7th and 9th harmonics alias onto the eight-point first
 harmonic, so the start error depends on the template shape. Over 20,000
@@ -321,8 +326,10 @@ unipolar, 0.5 + 0.5 cos^3   2            96          1,484
 square                      0            2,082       3,585
 ==========================  ===========  ==========  ==========
 
-A square template starts up to about 20 degrees off, and the loop must
-converge from there.
+A square template starts up to about 20 degrees off, and the loop cannot
+correct that on its flat parts. A column whose slopes are all 0, or whose e is
+below 1, is degenerate, and a pixel on it keeps its start. Seven of the eight
+columns of a square with sharp edges are such.
 
 Finish
 ~~~~~~

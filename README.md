@@ -1,8 +1,9 @@
 # saugatuck-itof
 
 A four-lane Gauss-Newton phase-fit demodulator for coded time-of-flight depth,
-in sky130hd at 100 MHz. For each pixel it fits phase, amplitude and offset to
-eight 12-bit correlation samples against a stored 64-entry template, with four
+in sky130hd at 100 MHz. For each pixel it fits phase and amplitude, with the
+offset removed by centring the samples, and returns no offset. It fits eight
+12-bit correlation samples against a stored 64-entry template, with four
 iterations, and returns distance (rounded to nearest), amplitude and flags.
 The top level `itof_top` holds the dispatcher with eight calibration SRAMs
 (`sky130_sram_2kbyte_1rw1r_32x512_8`), the collector, the APB register

@@ -3,9 +3,10 @@ Integration notes
 
 ``itof_top`` is the depth-fit engine of a coded time-of-flight sensor
 processor. It takes a pixel's eight correlation samples and its calibration
-word on two streams, fits phase, amplitude and offset in four ``fit_lane``
-partitions and returns one 32-bit distance and amplitude word per pixel on a
-third stream, all on ``clk``, with an APB register interface on ``pclk``.
+word on two streams, fits phase and amplitude in four ``fit_lane``
+partitions, with the offset removed by centring the samples, and returns one
+32-bit distance and amplitude word per pixel, with no offset, on a third
+stream, all on ``clk``, with an APB register interface on ``pclk``.
 
 The chip receives it as one hard block in sky130hd. The ports and their
 behaviour are given in the interface, and the reasons behind the sizes in the
@@ -97,7 +98,10 @@ between the block's two levels, 2.0% for the top grid and 1.0% inside a lane,
 because their drops add.
 On these budgets the block takes the whole 3% and leaves the chip nothing. A
 chip that needs part of it for its own grid up to the feed points must agree a
-lower limit for the block's levels, based on the measured drops:
+lower limit for the block's levels, based on the measured drops. The table
+is of release 1.4's design (run record 18). Release 1.6's sign-off gives
+0.555% at the top and 0.027% in a lane on the worst rail (run record 23),
+and its rails were not read one by one.
 
 ==========================  ======  ==================  ==================
 level                       budget  VDD (measured)      VSS (measured)
@@ -142,22 +146,23 @@ both levels:
 =========  ===========  ========  ========  ======================
 clock      corner       earliest  latest    stream port reference
 =========  ===========  ========  ========  ======================
-``clk``    ss, 1.60 V   4.774     5.081     5.255
-``clk``    tt, 1.80 V   2.624     2.868     2.944
-``clk``    ff, 1.95 V   1.722     1.896     1.941
-``pclk``   ss, 1.60 V   1.485     1.587     \-
-``pclk``   tt, 1.80 V   0.802     0.893     \-
-``pclk``   ff, 1.95 V   0.531     0.604     \-
+``clk``    ss, 1.60 V   4.671     5.192     5.300
+``clk``    tt, 1.80 V   2.587     2.851     2.919
+``clk``    ff, 1.95 V   1.688     1.895     1.934
+``pclk``   ss, 1.60 V   1.449     1.541     \-
+``pclk``   tt, 1.80 V   0.785     0.866     \-
+``pclk``   ff, 1.95 V   0.522     0.586     \-
 =========  ===========  ========  ========  ======================
 
 The stream ports' budgets below count from a reference register whose
 arrival lies nearest the mean arrival of the registers at every corner. The
 reference column is the clock latency that timing adds to a stream port's
 budget: that register's late arrival, with the 5% late derate. The earliest
-and latest columns are midway between early and late. Within ``clk`` the registers and SRAM clock
-pins of both levels spread over 0.307 ns at ss, 0.243 ns at tt and 0.174 ns
-at ff, the top's taps set up to 0.15 ns early where that helps hold between
-them. All figures are of run record 18 (release 1.4's design).
+and latest columns are midway between early and late. Within ``clk`` the
+registers and SRAM clock pins of both levels spread over 0.521 ns at ss,
+0.264 ns at tt and 0.207 ns at ff, the top's taps set up to 0.15 ns early
+where that helps hold between them. All figures are of release 1.6's flat
+timing (run record 23).
 
 Port budgets
 ------------
@@ -287,17 +292,21 @@ drop are estimates as well.
 Open items
 ----------
 
-The block is signed off at both levels (run records 09, 14, 16 and 18,
-release 1.4). Open, and listed in the README:
+The block is signed off at both levels as release 1.6 (run records 22 and
+23). Open, and listed in the README:
 
-* The lane draws 25.8 mW (estimate), 10.4 mW of it in its clock network,
-  against our release 1.1 target of 23.0 mW (run record 18). Its gated tree
-  spreads its registers over 0.144 ns at ss, within the specification's
-  0.18 ns, and the whole block reads 0.307 ns.
-* The top repairs hold once, after its routed clock rounds (12 cells, run
-  record 18). The block's internal hold slack is +0.051 ns at ff, flat and
-  at sign-off. The budgets and views given here are unchanged in form, and
-  their figures come from the release 1.4 build.
+* The lane draws 25.9 mW (estimate) against our release 1.1 target of
+  23.0 mW. Its gated tree spreads its registers over 0.1506 ns at ss, within
+  the specification's 0.18 ns but over our 0.15 ns target, which stays
+  pending. The whole block reads 0.521 ns within ``clk``.
+* The top repairs hold once, after its routed clock rounds (6 cells, run
+  record 23). The block's internal hold slack is +0.052 ns at ff, flat and
+  at sign-off. The budgets and views given here come from the release 1.6
+  build.
+* Both levels carry spare-cell groups for fixes in metal alone, 49 in each
+  lane and 40 at the top, each of 14 cells with tied inputs and open outputs
+  (Specification, section Spare cells). The top's are 5.9% of its cells,
+  above the 1 to 2% asked.
 * The block's ``clk`` reset synchronizer stands at the middle of the die,
   above the lanes (Specification, section Floorplan). In scan shift
   ``rst_n`` reaches every register within 10 ns of the pin, through it.

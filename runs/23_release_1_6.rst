@@ -142,3 +142,25 @@ Losses against 1.5, each explained:
 Gains: lane setup +0.064 ns, top hold cells, the top's clock power 0.4 mW
 lower, and the collector's rounding cone laid out within 190 x 33 um where
 ECO 1 had spread it over about 250 um.
+
+Hand-off figures from the release's build
+-----------------------------------------
+
+On a new machine, ``make top THREADS=8``, ``make flat-timing`` and ``make
+budget-table`` rebuilt release 1.6's design from commit 6e004ff, whose build
+inputs are 74cfa14's, in an empty build folder (both levels in 7 minutes at
+eight threads). Flat timing gave the figures above again (setup +0.304 ns, hold +0.052 ns,
+insertion 5.192 ns, skew 0.521 ns, the far lane's result bus 6.26 ns), and
+the six runs passed. ``runs/budget_table.rst`` and the Integration notes'
+clock table come from this build::
+
+    flat func ss_100C_1v60: flops alone spread by 0.521 ns, 4.671 to 5.192 ns
+    flat func ss_100C_1v60: pclk reaches 194 flops, 1.449 to 1.541 ns
+    flat func ss_100C_1v60: sample_data[0] reference     5.300 ns  limit 4.07-5.79  PASS
+    flat func tt_025C_1v80: flops alone spread by 0.264 ns, 2.587 to 2.851 ns
+    flat func tt_025C_1v80: sample_data[0] reference     2.919 ns  limit 1.99-3.45  PASS
+    flat func ff_n40C_1v95: flops alone spread by 0.207 ns, 1.688 to 1.895 ns
+    flat func ff_n40C_1v95: sample_data[0] reference     1.934 ns  limit 1.09-2.49  PASS
+
+The stream port reference at ss is 5.300 ns, against 5.255 ns in release 1.4
+(run record 18). Sign-off was not run again on this build.

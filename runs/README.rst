@@ -146,7 +146,7 @@ Records:
 - 06_top_signoff.rst
 - 07_flat_timing_and_budgets.rst
 - 08_second_pass.rst
-- 09_closure.rst (with budget_table.rst)
+- 09_closure.rst
 - 10_release.rst
 - 11_clock_power_and_hold.rst
 - 12_release_1_1.rst
@@ -160,7 +160,7 @@ Records:
 - 20_eco1.rst
 - 21_release_1_5.rst
 - 22_revision_b.rst
-- 23_release_1_6.rst
+- 23_release_1_6.rst (with budget_table.rst, regenerated from its build)
 
 Releases
 --------

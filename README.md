@@ -32,7 +32,7 @@ are estimates.
 | clk insertion, block pin to any flop or SRAM pin | at most 6.0 ns | 5.192 ns (flat, ss) | 22, 23 |
 | skew within clk across both levels | at most 0.6 ns | 0.521 ns (flat, ss) | 22, 23 |
 | skew inside a lane | 0.18 ns (0.15 ns target) | 0.1506 ns (sign-off, ss), open | 22, 23 |
-| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups | 22, 23 |
+| lane port budgets, flat arrivals in all four lanes | covered | 5 of 5 groups, worst 6.26 of 6.5 ns (`runs/budget_table.rst`) | 23 |
 | static IR drop, lane / top, each rail | 1.0% / 2.0% | lane 0.027%, top 0.555% (estimates) | 22, 23 |
 | mutants, all / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 29 of 30 / 18 of 20 | 22, CI |
 | coverage, lines / branches | 90% / 90% | 99.1% / 98.7% (top), 98.6% / 98.6% (lane) | 22, CI |
